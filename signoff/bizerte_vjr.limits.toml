@@ -96,3 +96,9 @@ against = "mean"
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline: 52% starting utilization, spares included, of the frozen netlist gives a die of
+# 373.248 x 79.920 um (the specification's floorplan section records the derivation).
+[[goal]]
+figure = "die_area_um2"
+max = 29830.0

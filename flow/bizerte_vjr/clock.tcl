@@ -308,11 +308,28 @@ foreach layer [$tech getLayers] {
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 assign_ndr -ndr clock_double -all_clocks
+
+# Leaf nets on the default rule
+# The rule on every leaf net raised the first routing round of run a0-320 to 86,257
+# violations, against 60,546 in run drt-trial without it. It stays on nets that drive a
+# buffer, an inverter or a clock gate of the tree.
 set ruled 0
+set leaves 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} { incr ruled }
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[regexp {^(BUF|INV|ICG|HB)} [[[$iterm getInst] getMaster] getName]]} { set branch 1 }
+  }
+  if {$branch} {
+    incr ruled
+  } else {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
 }
-puts "clock_double on $ruled nets"
+puts "clock_double on $ruled trunk and branch nets, $leaves leaf nets on the default rule"
 
 # Timing in both modes
 estimate_parasitics -placement

@@ -82,6 +82,8 @@ rsz::repair_net_cmd [get_nets [$enable_root getName]] [rsz::find_max_wire_length
 global_connect
 
 # Detailed placement
+# The padding of global placement holds here too, so that pins stay reachable.
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -158,8 +158,10 @@ foreach bank {u_bank0 u_bank1} middle [list $quarter [expr {3 * $quarter}]] {
   set low [macro_instance fakeram_256x64 *u_alloc*${bank}*u_low*]
   set high [macro_instance fakeram_256x64 *u_alloc*${bank}*u_high*]
   set half_width [expr {[[$low getMaster] getWidth] / double($dbu)}]
-  place_at $low R0 [expr {$middle - $half_width}] 0
-  place_at $high MY $middle 0
+  set bank_height [expr {[[$low getMaster] getHeight] / double($dbu)}]
+  set bottom [expr {$floorplan_arrangement eq "row" ? $height - $bank_height : 0}]
+  place_at $low R0 [expr {$middle - $half_width}] $bottom
+  place_at $high MY $middle $bottom
 }
 
 # Two verdict stores per engine stand back to back in the middle of its quarter
@@ -228,6 +230,27 @@ foreach inst $macros {
   $blockage setMaxDensity [expr {$pin_face_density * 100}]
   $blockage setSoft
   puts [format "pin face %s of %s: %d inputs, %.2f um deep at %.0f%% density" $face [$inst getName] $inputs $depth [expr {$pin_face_density * 100}]]
+}
+
+# Passes of the staggered arrangement
+# Between a south bank and the next north store pair the band changes edge, and every
+# east-west wire jogs through the gap beside both pin faces, so the placer is held to a lower
+# density there.
+if {$floorplan_arrangement eq "staggered"} {
+  foreach bank {u_bank0 u_bank1} engine {mal dlp} {
+    lassign [macro_edges *u_alloc*${bank}*] bank_west bank_east
+    lassign [macro_edges *u_vrd_${engine}*] store_west store_east
+    set pass_west [expr {$bank_east < $store_west ? $bank_east - 5.0 : $store_west - 15.0}]
+    set pass_east [expr {$bank_east < $store_west ? $store_east + 15.0 : $bank_west + 5.0}]
+    set pass_south [expr {$core_margin + $bank_height - 20.0}]
+    set pass_north [expr {$core_margin + $height - $store_height + 10.0}]
+    set blockage [odb::dbBlockage_create $block [expr {round($pass_west * $dbu)}] [expr {round($pass_south * $dbu)}] \
+      [expr {round($pass_east * $dbu)}] [expr {round($pass_north * $dbu)}]]
+    $blockage setMaxDensity [expr {$pass_density * 100}]
+    $blockage setSoft
+    puts [format "pass %.1f to %.1f by %.1f to %.1f at %.0f%% density" $pass_west $pass_east $pass_south $pass_north \
+      [expr {$pass_density * 100}]]
+  }
 }
 
 # Channel mouths

@@ -12,8 +12,10 @@ set_dont_use $dont_use_cells
 puts "routing layers [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 
 # Global route
-# No layer adjustment: at the platform's 0.25 the router was still removing overflow after
-# 17 extra rounds. Without one, the design with its clock tree routed without overflow.
+# With no layer adjustment every track counts as free, and a route without overflow still
+# left thousands of detailed-routing violations (runs drt-trial and a0-320). The platform's
+# adjustment is the gate: the router stops with an error on any overflow left.
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $grt_layer_adjustment
 global_route -congestion_report_file $build_dir/7_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -61,10 +63,13 @@ report_stage_timing $build_dir/7_grt_timing.rpt
 report_design_area
 save_stage $build_dir/7_grt.odb
 
-# Detailed routing waits for setup within this margin
-set route_setup_floor_ps -30.0
+# Detailed routing waits for setup within this margin and hold met
+set route_setup_floor_ps -10.0
+set route_hold_floor_ps -2.0
 set setup [worst_slack -max -scene ss]
-if {$setup < $route_setup_floor_ps} {
+set hold [worst_slack -min -scene ff]
+if {$setup < $route_setup_floor_ps || $hold < $route_hold_floor_ps} {
   file rename -force $build_dir/7_grt.odb $build_dir/7_grt_rejected.odb
-  error [format "setup at the slow corner is %.1f ps after global route, below %.1f: not worth a detailed route" $setup $route_setup_floor_ps]
+  error [format "after global route setup is %.1f ps at SS and hold %.1f ps at FF, beyond %.1f and %.1f: not worth a detailed route" \
+    $setup $hold $route_setup_floor_ps $route_hold_floor_ps]
 }

@@ -51,19 +51,6 @@ proc port_names {patterns} {
   return $names
 }
 
-# West and east edges of the macros whose path matches
-proc edges {pattern} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set west {}
-  set east {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
-    lappend west [expr {[[$inst getBBox] xMin] / double($dbu)}]
-    lappend east [expr {[[$inst getBBox] xMax] / double($dbu)}]
-  }
-  list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]
-}
-
 set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set quarter [expr {([[$block getCoreArea] xMax] / double($dbu) - $core_west) / 4}]
 set column 0
@@ -79,14 +66,14 @@ set excluded {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {[[$inst getBBox] yMax] < [[$block getCoreArea] yMax]} continue
-  lassign [edges [$inst getName]] x0 x1
+  lassign [macro_edges [$inst getName]] x0 x1
   lappend excluded -exclude top:[expr {$x0 - $pin_edge_clearance}]-[expr {$x1 + $pin_edge_clearance}]
 }
 
 # Descriptor pins west of the policy macro, release pins east of it, both between the banks
-lassign [edges *u_alloc*u_bank0*] - bank0_east
-lassign [edges *u_alloc*u_bank1*] bank1_west -
-lassign [edges *u_release*u_policy*] policy_west policy_east
+lassign [macro_edges *u_alloc*u_bank0*] - bank0_east
+lassign [macro_edges *u_alloc*u_bank1*] bank1_west -
+lassign [macro_edges *u_release*u_policy*] policy_west policy_east
 set_io_pin_constraint -pin_names [port_names desc_*] \
   -region bottom:[expr {$bank0_east + $pin_edge_clearance}]-[expr {$policy_west - $pin_edge_clearance}]
 set_io_pin_constraint -pin_names [port_names rel_*] \

@@ -5,9 +5,32 @@ source flow/lib/openroad.tcl
 open_stage $build_dir/3_pdn.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Density target
+# A target well above the fill lets the placer pack cells into clusters and leave ground
+# empty, so it is set just above the fill of the area outside the macros, padding included.
+set core [$block getCoreArea]
+set free_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set free_area [expr {$free_area - $area}]
+  } else {
+    set padded [expr {[$master getWidth] / double($dbu) + 2 * $cell_padding * $site_width}]
+    set cell_area [expr {$cell_area + $padded * [$master getHeight] / double($dbu)}]
+  }
+}
+set fill [expr {$cell_area / $free_area}]
+set place_density [expr {$fill + $place_density_margin}]
+puts [format "fill %.1f%% of %.0f um2 outside the macros with padding, density target %.2f" \
+  [expr {100 * $fill}] $free_area $place_density]
 
 # Global placement
-global_placement -density $place_density -timing_driven -routability_driven
+global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding \
+  -timing_driven -routability_driven
 
 # Spares and scan, both placed by location
 source scripts/spares.tcl

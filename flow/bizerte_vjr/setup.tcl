@@ -33,6 +33,11 @@ set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.0
+# Every SRAM stands on the north edge ("row"), so the logic lies in one straight band along
+# the south edge. "staggered" puts the banks on the south edge and caps the density in the
+# two passes between them and the register files.
+set floorplan_arrangement row
+set pass_density 0.40
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffers_per_input 5
 set pin_face_density 0.5
@@ -72,10 +77,12 @@ set m6_m7_cut_pitch 0.078
 set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
-set route_end_iteration 14
+set grt_layer_adjustment 0.25
 
 # Placement
-set place_density 0.60
+# The density target follows the fill of the area outside the macros, padding included
+set place_density_margin 0.05
+set cell_padding 1
 set port_buffer BUFx4_ASAP7_75t_L
 set max_repair_utilization 0.70
 set scan_chains 8

@@ -68,6 +68,19 @@ proc macro_instance {master_name path_pattern} {
   return [lindex $found 0]
 }
 
+# West and east edges in um of the macros whose path matches
+proc macro_edges {pattern} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set west {}
+  set east {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} continue
+    lappend west [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    lappend east [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  }
+  list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]
+}
+
 # Opens the database that an earlier stage saved
 proc open_stage {odb} {
   global func_sdc
