@@ -1,9 +1,7 @@
 # Revision A1 of bizerte_vjr: A0's layout with the metal-only change of the specification's
-# section Respin. Apart from the design, the files and [frozen], it follows the A0
-# configuration and must be kept in step with it.
-include = ["signoff/bizerte_vjr.limits.toml", "signoff/bizerte_vjr.feeds.toml"]
+# section Respin. Only the design, the files and [frozen] are its own.
+include = ["signoff/bizerte_vjr.limits.toml", "signoff/bizerte_vjr.feeds.toml", "signoff/bizerte_vjr.common.toml"]
 design = "$a1/design.json"
-patience = 4
 
 # Build folders of the two revisions, as eco/eco.mk names them
 [vars]
@@ -19,171 +17,3 @@ gds = "$a1/9_final.gds"
 start = "$a0/9_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "A1 is made in metal only from A0's final database: spare gates are rewired, and no cell is added, moved or resized"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/bizerte_vjr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bizerte_vjr_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["$a1/rtl/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeram7_64x28"
-model = ["$a1/rtl/models/fakeram7_64x28.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; scan ports stand in the RTL with outputs driven low"
-
-# Power over the window in which the workload run measures its throughput, 26 periods of
-# 320 descriptors that start and end at the same occupancy. The two FIGURE lines that give
-# its first and last edge in ns are not printed by the bench yet, so until they are, the
-# power check fails.
-[power]
-workload = "test=workload"
-mode = "func"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-# Reset pins
-# The crossings check searches no shift mode, so these entries name func alone.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.meta"]
-modes = ["func"]
-reason = "asynchronous core reset pin, sampled on clk by u_core_reset like any other input because no scan flop has an asynchronous reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.meta", "u_stats_clear.meta"]
-modes = ["func"]
-reason = "asynchronous APB reset pin, sampled on pclk by u_apb_reset and on clk by u_stats_clear, which clears the Gray counters"
-
-# Core to APB
-[[crossing]]
-scheme = "synchroniser"
-from = ["core_rst"]
-to = ["u_apb.u_sync_core_rst.stage1"]
-reason = "core reset level, which the APB side shows in STATUS and uses to end policy accesses with an error"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["set_ack"]
-to = ["u_apb.u_sync_set_ack.stage1"]
-reason = "acknowledge of the four-phase settings handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pol_ack"]
-to = ["u_apb.u_sync_pol_ack.stage1"]
-reason = "acknowledge of the four-phase policy access handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["evt_gray"]
-to = ["u_apb.g_sync_count*.u_sync.stage1"]
-reason = "8-bit Gray event counts, which change at most one bit per clk edge. The bench checks every counter read against the events that may have reached it."
-
-[[crossing]]
-scheme = "qualified"
-from = ["pol_rdata"]
-to = ["apb_prdata"]
-reason = "policy read data, held by the core while pol_ack is high and taken when the synchronised acknowledge is seen"
-
-# APB to core
-[[crossing]]
-scheme = "synchroniser"
-from = ["set_req"]
-to = ["u_stats.u_sync_set_req.stage1"]
-reason = "request of the four-phase settings handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["pol_req"]
-to = ["u_release.u_req_sync.stage1"]
-reason = "request of the four-phase policy access handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["set_admit", "set_quiet"]
-to = ["u_stats.admit_copy", "u_stats.quiet_copy"]
-reason = "settings held by the APB side from before set_req rises until set_ack falls, taken on the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["pol_write", "pol_addr", "pol_wdata"]
-to = ["u_release.access_write", "u_release.access_addr", "u_release.access_wdata"]
-reason = "policy access held by the APB side from before pol_req rises until pol_ack falls, taken on the synchronised request"
-
-# Budgets of the ready, credit and scan ports, from the specification's port budget table
-[[timing.port]]
-name = "desc_tready"
-modes = ["func"]
-output_ns = [0.0, 0.480]
-
-[[timing.port]]
-name = "*_vrd_ready"
-modes = ["func"]
-output_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = "*_disp_ready"
-modes = ["func"]
-input_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = "rel_credit"
-modes = ["func"]
-input_ns = [0.0, 0.420]
-
-# Scan ports carry no data in func; chain 7 runs on pclk
-[[timing.port]]
-name = "scan_in[7]"
-modes = ["func"]
-input_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "scan_out[7]"
-modes = ["func"]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.555]
-
-# Shift mode at 10 ns on both clocks
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Drivers and loads of every port in both modes
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 3
