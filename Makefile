@@ -12,6 +12,8 @@ CONFIG := signoff/bizerte_vjr.toml
 
 include flow/flow.mk
 include flow/route.mk
+include eco/eco.mk
+include eco/views.mk
 include scripts/checks.mk
 include tests/unit/unit.mk
 

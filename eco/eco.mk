@@ -7,12 +7,16 @@ A0_REV ?=
 ECO_THREADS ?= 2
 ECO_ROUTE_THREADS ?= 4
 ECO_OPENROAD := env FLOW_THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS) -exit
+# A0's parasitics per corner for the spare choice; the kit has one set of extraction rules,
+# so A0's final stage writes one SPEF for both
+A0_SPEF ?= ss=$(BVJR_A0)/9_final.spef ff=$(BVJR_A0)/9_final.spef
 A1_SIGNOFF := signoff run signoff/bizerte_vjr_a1.toml -D a0=$(BVJR_A0) -D a1=$(BVJR_A1)
 
-.PHONY: a1-rtl a1-bench a1-synth a1-eco a1-gds a1-spare-map a1-gate-count a1-compare-gds a1-checks a1-signoff
+.PHONY: a1-rtl a1-bench a1-synth a1-spares a1-eco a1-gds a1-spare-map a1-gate-count a1-compare-gds a1-checks a1-signoff
 
 a1-rtl: $(BVJR_A1)/design.json
 a1-synth: $(BVJR_A1)/1_synth.v
+a1-spares: $(BVJR_A1)/spare_slack.tsv
 a1-eco: $(BVJR_A1)/9_final.odb
 a1-gds: $(BVJR_A1)/9_final.gds
 a1-spare-map: $(BVJR_A1)/spare_map_a0.tsv $(BVJR_A1)/spare_map_a1.tsv
@@ -42,11 +46,17 @@ $(BVJR_A1)/1_synth.v: $(BVJR_A1)/design.json flow/lib/synth.tcl flow/bizerte_vjr
 	BVJR_RTL="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $<)" \
 	  BVJR_SYNTH_DIR=$(BVJR_A1) $(RUN_STAGE) synth $(BVJR_A1)/1_synth.log yosys -c flow/lib/synth.tcl
 
-# Metal-only change
-$(BVJR_A1)/9_final.odb $(BVJR_A1)/9_final.v $(BVJR_A1)/9_final.def &: $(BVJR_A0)/9_final.odb eco/a1_eco.tcl
+# Spare candidates with their estimated slack, and the choice
+$(BVJR_A1)/spare_slack.tsv: $(BVJR_A0)/9_final.odb eco/a1_eco.tcl
 	mkdir -p $(BVJR_A1)
-	ECO_START=$(BVJR_A0)/9_final.odb ECO_OUT=$(BVJR_A1) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	  $(RUN_STAGE) eco $(BVJR_A1)/9_eco.log $(ECO_OPENROAD) eco/a1_eco.tcl
+	ECO_DRY_RUN=1 ECO_START=$< ECO_SPEF="$(A0_SPEF)" ECO_SPARES=$@ \
+	  $(RUN_STAGE) eco_spares $(BVJR_A1)/9_eco_spares.log $(ECO_OPENROAD) eco/a1_eco.tcl
+
+# Metal-only change
+$(BVJR_A1)/9_final.odb $(BVJR_A1)/9_final.v $(BVJR_A1)/9_final.def &: $(BVJR_A0)/9_final.odb $(BVJR_A1)/spare_slack.tsv eco/a1_eco.tcl
+	mkdir -p $(BVJR_A1)
+	ECO_START=$(BVJR_A0)/9_final.odb ECO_OUT=$(BVJR_A1) ECO_SPARES=$(BVJR_A1)/spare_slack.tsv \
+	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) $(RUN_STAGE) eco $(BVJR_A1)/9_eco.log $(ECO_OPENROAD) eco/a1_eco.tcl
 
 # GDS
 # KLayout reads the technology file's LEF paths from the DEF's folder, so A1 has its own.

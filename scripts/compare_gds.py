@@ -146,6 +146,25 @@ def main():
     cells_after = placements(after, top_after, is_cell)
     gone = cells_before - cells_after
     new = cells_after - cells_before
+
+    # A master swapped in place shows as one instance gone and one new at the same spot
+    by_place = collections.defaultdict(list)
+    for (name, trans, array), count in new.items():
+        by_place[(trans, array)].extend([name] * count)
+    swaps = []
+    for (name, trans, array), count in list(gone.items()):
+        for _ in range(count):
+            if not by_place[(trans, array)]:
+                break
+            other = by_place[(trans, array)].pop()
+            swaps.append(f"{name} became {other} at {trans}")
+            gone[(name, trans, array)] -= 1
+            new[(other, trans, array)] -= 1
+    gone = +gone
+    new = +new
+    if swaps:
+        failures.append(f"{len(swaps)} cell instances changed master in place, for example "
+                        f"{'; '.join(swaps[:EXAMPLES])}")
     if gone or new:
         examples = [f"{name} at {trans} only before" for (name, trans, _), _ in list(gone.items())[:EXAMPLES]]
         examples += [f"{name} at {trans} only after" for (name, trans, _), _ in list(new.items())[:EXAMPLES]]

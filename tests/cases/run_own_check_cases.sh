@@ -121,25 +121,53 @@ for name in dispatch_read_pointer ingress_main_valid; do
   expect xprop_$name '^FAIL xprop: .* first on [a-z]+_disp_valid' $? "$work/xprop_$name.log"
 done
 
-# Revision A1: a change of 31 spare gates, and A0's GDS with a spare cell moved. CASES_GDS
-# may name the GDS; by default it is the final one beside the placed database.
+# Revision A1: a change of 31 spare gates, then A0's GDS with a spare cell moved, swapped for
+# another master in place, with M1 added inside its master, and with a gate-layer shape drawn
+# over it in the top. An unchanged copy must pass first, or the refusals prove nothing.
+# CASES_GDS may name the GDS; by default it is the final one beside the placed database.
 python3 tests/cases/eco_a1/fake_change_list.py 31 "$work/eco_gates_31.tsv"
 python3 scripts/eco_gate_count.py --changes a1_credit,a1_dlp "$work/eco_gates_31.tsv" > "$work/eco_gates_31.log" 2>&1
 expect eco_gates_31 '^FAIL eco-gates: a1_credit uses 31 spare gates' $? "$work/eco_gates_31.log"
 
 gds=${CASES_GDS:-$(dirname "$placed")/9_final.gds}
+gds_cases="eco_moved_spare eco_swapped_master eco_master_m1 eco_top_device"
 if [ -f "$gds" ] && [ -f "${gds%.gds}.def" ]; then
-  if $PYTHON_EXE tests/cases/eco_a1/move_spare.py "$gds" "${gds%.gds}.def" spare_0_nand "$work/eco_moved_spare.gds" \
-      > "$work/eco_moved_spare.make.log" 2>&1; then
-    $PYTHON_EXE scripts/compare_gds.py "$gds" "$work/eco_moved_spare.gds" > "$work/eco_moved_spare.log" 2>&1
-    expect eco_moved_spare '^FAIL gds-compare: 1 cell instances moved or removed' $? "$work/eco_moved_spare.log"
+  $PYTHON_EXE -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); layout.write(sys.argv[2])' \
+    "$gds" "$work/eco_same.gds" > "$work/eco_same.make.log" 2>&1
+  if $PYTHON_EXE scripts/compare_gds.py "$gds" "$work/eco_same.gds" > "$work/eco_same.log" 2>&1 &&
+      grep -q '^PASS gds-compare: the two files do not differ' "$work/eco_same.log"; then
+    echo "PASS eco_same: an unchanged copy passes, $(grep '^PASS' "$work/eco_same.log")"
+    passed=$((passed + 1))
   else
-    echo "FAIL eco_moved_spare: could not build the case, see $work/eco_moved_spare.make.log"
+    echo "FAIL eco_same: an unchanged copy of $gds is not passed, see $work/eco_same.log"
     failed=$((failed + 1))
   fi
+  for name in $gds_cases; do
+    case $name in
+      eco_moved_spare)
+        make_case="tests/cases/eco_a1/move_spare.py"
+        pattern='^FAIL gds-compare: 1 cell instances moved or removed' ;;
+      eco_swapped_master)
+        make_case="tests/cases/eco_a1/alter_cell.py swap_master"
+        pattern='^FAIL gds-compare: 1 cell instances changed master in place, for example NAND2x1_ASAP7_75t_R became NOR2x1' ;;
+      eco_master_m1)
+        make_case="tests/cases/eco_a1/alter_cell.py master_m1"
+        pattern='^FAIL gds-compare: cell NAND2x1_ASAP7_75t_R differs on 19/0' ;;
+      eco_top_device)
+        make_case="tests/cases/eco_a1/alter_cell.py top_device"
+        pattern='^FAIL gds-compare: layer 7/0 differs in the top' ;;
+    esac
+    if $PYTHON_EXE $make_case "$gds" "${gds%.gds}.def" spare_0_nand "$work/$name.gds" > "$work/$name.make.log" 2>&1; then
+      $PYTHON_EXE scripts/compare_gds.py "$gds" "$work/$name.gds" > "$work/$name.log" 2>&1
+      expect $name "$pattern" $? "$work/$name.log"
+    else
+      echo "FAIL $name: could not build the case, see $work/$name.make.log"
+      failed=$((failed + 1))
+    fi
+  done
 else
-  echo "FAIL eco_moved_spare: no final GDS and DEF at $gds"
-  failed=$((failed + 1))
+  echo "FAIL eco_same $gds_cases: no final GDS and DEF at $gds"
+  failed=$((failed + 5))
 fi
 
 echo "$passed cases refused as expected, $failed not"

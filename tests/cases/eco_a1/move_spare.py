@@ -12,28 +12,23 @@ import klayout.db as db
 SHIFT_UM = 0.108
 
 
-def main():
-    if len(sys.argv) != 5:
-        sys.exit(__doc__)
-    gds, def_path, instance, out = sys.argv[1:]
-
+def placed_instance(layout, gds, def_path, instance):
+    """The top's instance that the DEF places as INSTANCE, with its master and place in um."""
     with open(def_path) as handle:
         text = handle.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
     placed = re.search(rf"- {re.escape(instance)} (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;", text)
     if not units or not placed:
-        sys.exit(f"move_spare: {instance} is not placed in {def_path}")
+        sys.exit(f"{instance} is not placed in {def_path}")
     scale = 1.0 / int(units.group(1))
     master = placed.group(1)
     x = int(placed.group(2)) * scale
     y = int(placed.group(3)) * scale
 
-    layout = db.Layout()
-    layout.read(gds)
     top = layout.top_cell()
     cell = layout.cell(master)
     if cell is None:
-        sys.exit(f"move_spare: {gds} has no cell {master}")
+        sys.exit(f"{gds} has no cell {master}")
 
     # The kit's cell layouts overhang their LEF boxes, so the instance is found by a point
     # just inside its placed box.
@@ -41,9 +36,17 @@ def main():
     found = [candidate for candidate in top.each_inst()
              if candidate.cell_index == cell.cell_index() and candidate.dbbox().contains(inside)]
     if len(found) != 1:
-        sys.exit(f"move_spare: {len(found)} instances of {master} at ({x:.3f}, {y:.3f}) in {gds}")
+        sys.exit(f"{len(found)} instances of {master} at ({x:.3f}, {y:.3f}) in {gds}")
+    return found[0], master, x, y
 
-    moved = found[0]
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    gds, def_path, instance, out = sys.argv[1:]
+    layout = db.Layout()
+    layout.read(gds)
+    moved, master, x, y = placed_instance(layout, gds, def_path, instance)
     moved.transform(db.DTrans(SHIFT_UM, 0.0))
     layout.write(out)
     print(f"moved {instance} ({master}) from ({x:.3f}, {y:.3f}) by {SHIFT_UM} um east into {out}")
