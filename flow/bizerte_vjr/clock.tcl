@@ -293,21 +293,20 @@ global_connect
 
 # Clock net rule
 # Given after repair, since the resizer can stop on a clock net with a rule (ODB-0445).
-# It covers the clock layers only. On M2 and M3 the double width broke the kit's rect-only
-# and spacing rules at the pins: in run a0-320 the first routing round ended with 152,206
-# violations, 17,516 of them rect-only on M2, against 60,546 in run drt-trial without it.
+# Double spacing at the default width, on the clock layers only. Double width broke the kit's
+# rect-only rule wherever a via landed: on M2 and M3 it gave 17,516 rect-only markers in the
+# first routing round, and on M4 to M6 all 2,401 rect-only markers of run a0-320's last round
+# were on ruled clock nets.
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_clock_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_signal_layer] getRoutingLevel]
-set widths {}
 set spacings {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} continue
-  lappend widths [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend spacings [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_double -width $widths -spacing $spacings
-assign_ndr -ndr clock_double -all_clocks
+create_ndr -name clock_spaced -spacing $spacings
+assign_ndr -ndr clock_spaced -all_clocks
 
 # Leaf nets on the default rule
 # The rule on every leaf net raised the first routing round of run a0-320 to 86,257
@@ -329,7 +328,7 @@ foreach net [$block getNets] {
     incr leaves
   }
 }
-puts "clock_double on $ruled trunk and branch nets, $leaves leaf nets on the default rule"
+puts "clock_spaced on $ruled trunk and branch nets, $leaves leaf nets on the default rule"
 
 # Timing in both modes
 estimate_parasitics -placement

@@ -1,7 +1,9 @@
 # Marker map and congestion map of a stopped route, drawn with klayout
 # Usage: $PYTHON_EXE runs/scripts/diag_maps.py DRC_REPORT TABLE_DIR GRID_DIR CONGESTION_REPORT RUN MARKER_PNG CONGESTION_PNG
 # TABLE_DIR holds the diag_dump.tcl tables (macros), GRID_DIR the grt_usage.tcl tables of the
-# global route to map, and RUN names the run in the captions.
+# global route to map, and RUN names the run in the captions. ROUTE_CAPTION says which route
+# the congestion map shows. CAPACITY_DERATE scales the stored capacity down, to hold the
+# routes of an unadjusted global route against the capacity that an adjustment would leave.
 import os
 import re
 import sys
@@ -12,6 +14,8 @@ import klayout.lay as lay
 WIDTH = 1600
 PASSES = [(120.0, 30.0, 160.0, 50.0), (220.0, 30.0, 260.0, 50.0)]
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+HORIZONTAL = ["M2", "M4", "M6"]
+VERTICAL = ["M3", "M5", "M7"]
 MARKER_COLOURS = {
     "Short": 0xd62728, "Lef58EolKeepOut": 0x1f77b4, "Rect Only": 0xff7f0e, "Metal Spacing": 0x2ca02c,
     "Lef58SpacingEndOfLine": 0x9467bd, "Lef58CutSpacingTable": 0x8c564b, "Cut Short": 0xe377c2,
@@ -84,8 +88,8 @@ class Picture:
         view = lay.LayoutView()
         view.set_config("background-color", "#ffffff")
         view.set_config("grid-visible", "false")
-        view.set_config("text-font", "1")
-        view.set_config("apply-text-trans", "true")
+        view.set_config("text-font", "0")
+        view.set_config("apply-text-trans", "false")
         view.set_config("text-color", "#000000")
         index = view.create_layout(True)
         view.cellview(index).layout().assign(self.layout)
@@ -119,13 +123,13 @@ def outlines(picture, die, macros):
 def legend(picture, die, entries, caption):
     words = picture.layer(0x000000)
     x = die[0]
-    y = die[1] - 9.0
-    picture.text(words, caption, x, die[1] - 3.5, 2.6)
+    y = die[1] - 10.0
+    picture.text(words, caption, x, die[1] - 4.2, 2.6)
     for label, colour in entries:
         swatch = picture.layer(colour)
         picture.box(swatch, x, y, x + 3.0, y + 3.0)
         picture.text(words, label, x + 4.0, y + 0.2, 2.6)
-        x += 5.0 + 1.6 * len(label) + 6.0
+        x += 6.0 + 1.75 * len(label) + 4.0
 
 
 def marker_map(report, die, macros, run, path):
@@ -137,7 +141,8 @@ def marker_map(report, die, macros, run, path):
     for kind, _ in markers:
         counts[kind] = counts.get(kind, 0) + 1
     order = sorted(counts, key=lambda k: -counts[k])
-    for kind in order:
+    # Later layers are drawn over earlier ones, so the commonest types go in last
+    for kind in reversed(order):
         if kind not in MARKER_COLOURS:
             fail("no colour for marker type %s" % kind)
         layers[kind] = picture.layer(MARKER_COLOURS[kind])
@@ -149,7 +154,7 @@ def marker_map(report, die, macros, run, path):
     caption = "Run %s, %s: %d DRC markers by type, over macro outlines; thin boxes are the two passes" % (
         run, os.path.basename(report), len(markers))
     legend(picture, die, [("%s %d" % (kind, counts[kind]), MARKER_COLOURS[kind]) for kind in order], caption)
-    picture.save(path, (die[0] - 2, die[1] - 11, die[2] + 2, die[3] + 2))
+    picture.save(path, (die[0] - 2, die[1] - 12, die[2] + 2, die[3] + 2))
 
 
 def read_grid(folder):
@@ -175,7 +180,7 @@ def read_grid(folder):
     return grid, capacity, usage
 
 
-def congestion_map(folder, report, die, macros, run, path):
+def congestion_map(folder, report, die, macros, run, caption_route, derate, path):
     grid, capacity, usage = read_grid(folder)
     xs, ys, dbu = grid["x"], grid["y"], grid["dbu"]
     step_x, step_y = (xs[1] - xs[0]) / dbu, (ys[1] - ys[0]) / dbu
@@ -197,11 +202,10 @@ def congestion_map(folder, report, die, macros, run, path):
                     step = "macro"
                 else:
                     worst = 0.0
-                    for layer in LAYERS:
-                        c = capacity[(layer, j)][i]
-                        u = usage[(layer, j)][i]
-                        ratio = u / c if c else (2.0 if u else 0.0)
-                        worst = max(worst, ratio)
+                    for group in (HORIZONTAL, VERTICAL):
+                        c = (1.0 - derate) * sum(capacity[(layer, j)][i] for layer in group)
+                        u = sum(usage[(layer, j)][i] for layer in group)
+                        worst = max(worst, u / c if c else (2.0 if u else 0.0))
                     step = next(k for k, (limit, _, _) in enumerate(USAGE_STEPS) if limit is None or worst <= limit)
             if step != run_step:
                 if run_step is not None:
@@ -215,22 +219,24 @@ def congestion_map(folder, report, die, macros, run, path):
             match = re.search(r"overflow:(\d+)", line)
             if match:
                 overflow += int(match.group(1))
-    caption = "Run %s, fresh global route at 0.25 layer adjustment: worst M2-M7 usage per %.2f um gcell, " \
-              "macros grey, total overflow %d" % (run, step_x, overflow)
+    caption = "Run %s, %s: usage over capacity per %.2f um gcell, worse of H (M2 M4 M6) and V (M3 M5 M7); " \
+              "%s overflow %d" % (run, caption_route, step_x, os.path.basename(report), overflow)
     legend(picture, die, [(label, colour) for _, label, colour in USAGE_STEPS], caption)
-    picture.save(path, (die[0] - 2, die[1] - 11, die[2] + 2, die[3] + 2))
+    picture.save(path, (die[0] - 2, die[1] - 12, die[2] + 2, die[3] + 2))
 
 
 def main():
     if len(sys.argv) != 8:
         sys.exit("usage: diag_maps.py DRC_REPORT TABLE_DIR GRID_DIR CONGESTION_REPORT RUN MARKER_PNG CONGESTION_PNG")
     report, tables, grid_dir, congestion, run, marker_png, congestion_png = sys.argv[1:]
+    caption_route = os.environ.get("ROUTE_CAPTION", "global route")
+    derate = float(os.environ.get("CAPACITY_DERATE", "0"))
     for path in (report, congestion):
         if not os.path.exists(path):
             fail("no file %s" % path)
     die, macros = read_macros(tables)
     marker_map(report, die, macros, run, marker_png)
-    congestion_map(grid_dir, congestion, die, macros, run, congestion_png)
+    congestion_map(grid_dir, congestion, die, macros, run, caption_route, derate, congestion_png)
 
 
 if __name__ == "__main__":

@@ -165,6 +165,22 @@ def marker_analysis(markers, nets, insts):
             share(references[c], total_refs), len(distinct[c]), share(design[c], len(nets))] for c in CLASSES])
     print("markers naming no net: %d; net references: %d; signal nets in the design: %d"
           % (no_net, total_refs, len(nets)))
+    # Each marker once, under the first class in CLASSES that one of its nets falls in
+    leading = collections.defaultdict(collections.Counter)
+    for m in markers:
+        found = {classes[n] for n in m["nets"]}
+        first = next((c for c in CLASSES if c in found), "no net")
+        leading[m["type"]][first] += 1
+        leading["all"][first] += 1
+    table("markers by type and leading net class (first of %s)" % ", ".join(CLASSES),
+          ["type"] + CLASSES, [[t] + [leading[t][c] for c in CLASSES] for t in list(by_type) + ["all"]])
+    for kind in sorted(by_type):
+        inside = sum(1 for m in markers if m["type"] == kind and m["pass"])
+        print("%s: %d of %d in the passes" % (kind, inside, by_type[kind]))
+    others = [m for m in markers if m["type"] != "Rect Only"]
+    print("markers other than Rect Only in the passes: %d of %d (%s)"
+          % (sum(m["pass"] for m in others), len(others), share(sum(m["pass"] for m in others), len(others))))
+
     worst = collections.Counter(n for m in markers for n in m["nets"])
     table("nets named most often", ["net", "class", "markers", "pins", "span um"],
           [[n, classes[n], k, int(nets[n]["iterms"]) + int(nets[n]["bterms"]),
@@ -320,7 +336,7 @@ def usage_tables(title, grid, capacity, usage, occupancy, macros):
     areas = [[area_of(i, j) for i in range(len(xs))] for j in range(len(ys))]
     rows = []
     for layer in LAYERS:
-        sums = {key: [0, 0, 0, 0, 0] for key in ("all", "passes", "rest", "macro")}
+        sums = {key: [0, 0, 0, 0, 0, 0] for key in ("all", "passes", "rest", "macro")}
         for j in range(len(ys)):
             for i in range(len(xs)):
                 c = capacity[layer][j][i]
@@ -332,17 +348,44 @@ def usage_tables(title, grid, capacity, usage, occupancy, macros):
                     sums[key][2] += g
                     sums[key][3] += max(0, u - c)
                     sums[key][4] += u > c
+                    sums[key][5] += u > 0.75 * c
         row = [layer, grid["layers"][layer][0], sums["all"][0], sums["all"][1], share(sums["all"][1], sums["all"][0]),
                share(sums["passes"][1], sums["passes"][0]), share(sums["rest"][1], sums["rest"][0]),
-               sums["all"][3], sums["all"][4], sums["passes"][4]]
+               sums["all"][3], sums["all"][4], sums["passes"][4],
+               sums["passes"][5] + sums["rest"][5], sums["passes"][5]]
         if occupancy:
             row += [sums["all"][2], share(sums["passes"][2], sums["passes"][0]), share(sums["rest"][2], sums["rest"][0])]
         rows.append(row)
     header = ["layer", "dir", "capacity", "usage", "usage %", "passes", "rest logic", "overflow",
-              "gcells over", "of which in passes"]
+              "gcells over", "of which in passes", "logic gcells over 75%", "of which in passes"]
     if occupancy:
         header += ["guide gcells", "guides/cap passes", "guides/cap rest"]
     table(title, header, rows)
+
+
+def derated_bins(grid, capacity, usage, macros, derate):
+    xs, ys, dbu = grid["x"], grid["y"], grid["dbu"]
+    half_x, half_y = (xs[1] - xs[0]) / 2, (ys[1] - ys[0]) / 2
+    bins = collections.Counter()
+    excess = collections.Counter()
+    for j in range(len(ys)):
+        for i in range(len(xs)):
+            x, y = (xs[i] + half_x) / dbu, (ys[j] + half_y) / dbu
+            if any(m[0] <= x < m[2] and m[1] <= y < m[3] for m in macros):
+                continue
+            for group in (["M2", "M4", "M6"], ["M3", "M5", "M7"]):
+                c = (1.0 - derate) * sum(capacity[layer][j][i] for layer in group)
+                u = sum(usage.get(layer, {}).get(j, [0] * len(xs))[i] for layer in group)
+                if u > c:
+                    bins[bin_of(x, y)] += 1
+                    excess[bin_of(x, y)] += u - c
+    total = sum(bins.values())
+    passes = sum(n for k, n in bins.items() if bin_in_pass(k))
+    print("\nlogic gcell edges (H or V) whose usage exceeds %.2f of capacity: %d, %d (%s) in the passes, excess %.0f tracks"
+          % (1.0 - derate, total, passes, share(passes, total), sum(excess.values())))
+    table("by 10 um bin", ["x", "y", "gcells over", "excess tracks", "share", "pass"],
+          [[int(k[0] * BIN), int(k[1] * BIN), n, "%.0f" % excess[k], share(n, total), "yes" if bin_in_pass(k) else ""]
+           for k, n in bins.most_common(16)])
 
 
 def congestion_markers(path):
@@ -401,6 +444,7 @@ def main():
     occupancy = guide_occupancy(folder, grid)
     usage_tables("global-route usage per layer in %s (capacity and usage as stored by the router, "
                  "guide gcells counted once per net)" % folder, grid, capacity, usage, occupancy, macros)
+    derated_bins(grid, capacity, usage, macros, 0.25)
     if len(sys.argv) == 5:
         grid, capacity, usage = read_grid(sys.argv[3])
         usage_tables("fresh global route in %s: capacity and usage per layer" % sys.argv[3], grid, capacity, usage,
