@@ -92,8 +92,8 @@ target macros {
     if {[$core yMax] - [$box yMax] < 0.05 * $dbu} { lappend edges N }
     if {![llength $edges]} { lappend problems "$name not flush with the core edge" }
     if {$face in $edges} { lappend problems "$name faces its pins to the core edge" }
-    set home [dict get {fakeregfile_128x64 N fakeram7_64x28 S} $master]
-    if {$master eq "fakeram_256x64"} { set home [expr {$floorplan_arrangement eq "row" ? "N" : "S"}] }
+    set bank_edge [expr {$floorplan_arrangement eq "row" ? "N" : "S"}]
+    set home [dict get [list fakeram_256x64 $bank_edge fakeregfile_128x64 N fakeram7_64x28 S] $master]
     if {$home ni $edges} { lappend problems "$name not at the [dict get {N north S south} $home] edge" }
     if {$face ni {W E}} { lappend problems "$name has its pins on face $face" }
   }
