@@ -6,11 +6,12 @@
 ROUTE_THREADS ?= 4
 ROUTE_OPENROAD := env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: bvjr-cts bvjr-grt bvjr-route bvjr-final
+.PHONY: bvjr-cts bvjr-grt bvjr-route bvjr-eco bvjr-final
 
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
+bvjr-eco: $(BVJR)/8_eco.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -36,9 +37,17 @@ $(BVJR)/8_route.inputs: $(BVJR)/7_grt.odb FORCE
 $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
 	$(RUN_STAGE) route $(BVJR)/8_route.log $(ROUTE_OPENROAD) flow/bizerte_vjr/route.tcl
 
+# ECO on extracted parasitics and the last markers
+$(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_route.odb flow/bizerte_vjr/eco.tcl constraints/bizerte_vjr_func.sdc \
+	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
+
+$(BVJR)/8_eco.odb: $(BVJR)/8_eco.inputs
+	$(RUN_STAGE) eco $(BVJR)/8_eco.log $(ROUTE_OPENROAD) flow/bizerte_vjr/eco.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_route.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_route.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(ROUTE_OPENROAD) flow/bizerte_vjr/finish.tcl

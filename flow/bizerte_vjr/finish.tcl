@@ -3,7 +3,7 @@
 source flow/bizerte_vjr/setup.tcl
 source flow/lib/openroad.tcl
 set clock_tree_built 1
-open_stage $build_dir/8_route.odb
+open_stage $build_dir/8_eco.odb
 
 # Fill
 set fill_masters {

@@ -13,10 +13,23 @@ puts "routing layers [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 
 # Global route
 # With no layer adjustment every track counts as free, and a route without overflow still
-# left thousands of detailed-routing violations (runs drt-trial and a0-320). The platform's
-# adjustment is the gate: the router stops with an error on any overflow left.
+# left thousands of detailed-routing violations (runs drt-trial and a0-320), so the platform's
+# adjustment is used. In the floorplan trials the router had not removed the last overflow at
+# that adjustment after 30 extra rounds. The overflow left is counted from the congestion
+# report and written down, and detailed routing goes on, so that its markers judge the route.
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $grt_layer_adjustment
-global_route -congestion_report_file $build_dir/7_congestion.rpt -verbose
+file delete -force $build_dir/7_congestion.rpt
+global_route -congestion_report_file $build_dir/7_congestion.rpt -allow_congestion -verbose
+set overflow_gcells 0
+if {[file exists $build_dir/7_congestion.rpt]} {
+  set report [open $build_dir/7_congestion.rpt]
+  set overflow_gcells [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+set summary [open $build_dir/7_grt_overflow.txt w]
+puts $summary "gcells with overflow after the first global route at adjustment $grt_layer_adjustment: $overflow_gcells"
+close $summary
+puts "gcells with overflow at adjustment $grt_layer_adjustment: $overflow_gcells"
 
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_pre_repair.rpt
@@ -31,7 +44,7 @@ foreach round {1 2} {
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repair$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion_repair$round.rpt
   estimate_parasitics -global_routing
   puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
     [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
@@ -48,7 +61,7 @@ repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $build_dir/7_congestion_shift.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion_shift.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_shift_timing.rpt
 read_sdc $func_sdc

@@ -36,7 +36,7 @@ set macro_halo 1.0
 # Every SRAM stands on the north edge ("row"), so the logic lies in one straight band along
 # the south edge. "staggered" puts the banks on the south edge and caps the density in the
 # two passes between them and the register files.
-set floorplan_arrangement row
+set floorplan_arrangement staggered
 set pass_density 0.40
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_buffers_per_input 5
