@@ -338,6 +338,18 @@ edge in engine order, ``desc_*`` pins west of the policy macro and ``rel_*`` pin
 on the south edge, and APB, clocks, resets and scan on the west edge. Pins are on M4 (west)
 and M5 (north and south). Signals use M1 to M7.
 
+Where a bank on the south edge meets the store pair of the next engine quarter on the north
+edge, the cell band changes edge, and every east-west wire of the band passes through the gap
+between the two macros beside both pin faces. The detailed router's markers of the first
+routed runs gathered in these two passes. We tried the other arrangement, every SRAM in one
+row on the north edge with the banks at the same x, against the staggered one with the
+placement density in the two passes capped at 40% (runs row-trial and stag-trial in the runs
+folder). The row arrangement placed the slot array and the order classes farther from the
+next-slot list and stood at -68.6 ps of setup after the clock tree, against +2.0 ps for the
+staggered one, so A0 keeps the staggered arrangement with the capped passes. The placer's
+density target is set just above the fill of the area outside the macros, padding included,
+so that cells do not gather in clusters, and every cell has one site of padding on each side.
+
 The core sits 2.16 um inside the die, a whole number of rows and M4 track pitches, so a
 macro flush with the core edge keeps its pins on tracks, and the width is a multiple of
 0.432 um. Macros have a 1 um halo. Each macro's pin face has a soft blockage at 50% density,
