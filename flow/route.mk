@@ -1,10 +1,14 @@
 # bizerte_vjr stages after placement, included from the top Makefile after flow/flow.mk
 #
 # Same pattern as flow/flow.mk: one database a stage, content-hash stamps, logs by run.sh.
-# These stages run on ROUTE_THREADS threads, whatever the earlier stages use.
+# These stages run on ROUTE_THREADS threads, whatever the earlier stages use, and detailed
+# routing onward on DETAIL_ROUTE_THREADS.
 
 ROUTE_THREADS ?= 4
 ROUTE_OPENROAD := env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
+# Detailed routing, the ECO and fill may take more threads than the stages before them
+DETAIL_ROUTE_THREADS ?= $(ROUTE_THREADS)
+DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) openroad -no_init -threads $(DETAIL_ROUTE_THREADS) -exit
 
 .PHONY: bvjr-cts bvjr-grt bvjr-route bvjr-eco bvjr-final
 
@@ -35,7 +39,7 @@ $(BVJR)/8_route.inputs: $(BVJR)/7_grt.odb FORCE
 	@$(STAMP) $@ $(BVJR)/7_grt.odb flow/bizerte_vjr/route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
-	$(RUN_STAGE) route $(BVJR)/8_route.log $(ROUTE_OPENROAD) flow/bizerte_vjr/route.tcl
+	$(RUN_STAGE) route $(BVJR)/8_route.log $(DETAIL_OPENROAD) flow/bizerte_vjr/route.tcl
 
 # ECO on extracted parasitics and the last markers
 $(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
@@ -43,14 +47,14 @@ $(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
 	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_eco.odb: $(BVJR)/8_eco.inputs
-	$(RUN_STAGE) eco $(BVJR)/8_eco.log $(ROUTE_OPENROAD) flow/bizerte_vjr/eco.tcl
+	$(RUN_STAGE) eco $(BVJR)/8_eco.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
 
 # Fill, final netlist and DEF
 $(BVJR)/9_final.inputs: $(BVJR)/8_eco.odb FORCE
 	@$(STAMP) $@ $(BVJR)/8_eco.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
-	$(RUN_STAGE) final $(BVJR)/9_final.log $(ROUTE_OPENROAD) flow/bizerte_vjr/finish.tcl
+	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl
 
 # KLayout reads the LEF paths of the technology file from the DEF's folder, so the file is
 # written for the build folder. The fake SRAMs have no layout in the kit and stay empty cells.
