@@ -49,7 +49,8 @@ Results
      - 15,583 um2 (56%)
    * - global route at 0.25
      - still removing overflow at extra round 34 of 50 after 30 minutes, stopped
-     - see below
+     - overflow left after all 50 extra rounds (about 45 minutes); the router then dropped the
+       clock rule of one net (GRT-0273) and began another 50 rounds, and was stopped
 
 The row arrangement loses on timing. Its worst paths run from the next-slot list in the north
 centre out to logic at x 340 um in the south-east and back to the order-class registers, with
@@ -59,10 +60,12 @@ um in stag-trial, although the plan has them in the centre, so both arrangements
 nets through the band. The staggered arrangement with capped passes met setup after the clock
 tree and was chosen for A0 (commit f7eb69f).
 
-Neither global route had removed its last overflow at the platform's adjustment after 30 extra
-rounds. A0's global routing therefore goes on with ``-allow_congestion``, counts the gcells left
-with overflow in ``7_grt_overflow.txt``, and lets the detailed router's markers judge the
-route.
+Neither global route removed its last overflow at the platform's adjustment. The router
+prints no overflow figure until it ends, so the size of what was left is not known. A0's
+global routing therefore runs at an adjustment of 0.10 with ``-allow_congestion``, counts the
+gcells left with overflow in ``7_grt_overflow.txt``, and lets the detailed router's markers
+judge the route (commit 6b92fb6). The gate that the plan set for detailed routing, no
+overflow at the platform's adjustment, is not met.
 
 What was not run
 ----------------
