@@ -37,15 +37,16 @@ report_stage_timing $build_dir/7_grt_pre_repair.rpt
 
 # Repair on the global routes
 # In run drt-trial one round reached +0.2 ps, and legalising and rerouting its changes then
-# cost the pick loop 40 ps. A second round repairs on the rerouted nets.
+# cost the pick loop 40 ps. A second round repairs on the rerouted nets. Each round routes the
+# whole block again: the incremental route stopped with GRT-0229 (an edge usage of 65535, a
+# counter wrapped below zero) on the staggered placement with clock rules.
 repair_design
 foreach round {1 2} {
-  global_route -start_incremental
   repair_timing -setup -hold -repair_tns 100 -max_utilization [expr {$max_repair_utilization * 100}]
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion_repair$round.rpt
+  global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_repair$round.rpt
   estimate_parasitics -global_routing
   puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
     [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
@@ -56,13 +57,12 @@ foreach round {1 2} {
 # gated registers are timed. The func constraints are then read again.
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
-global_route -start_incremental
 estimate_parasitics -global_routing
 repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_congestion_shift.rpt
+global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_shift.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_shift_timing.rpt
 read_sdc $func_sdc
