@@ -108,6 +108,28 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 2,924 func and 81 shift hold buffers at the tree
      - 
      - ``reports/a0_320.txt``
+   * - row-trial
+     - 320
+     - every SRAM on the north edge, clean clone of 55e2d0b; stopped in global routing at 0.25
+     - -68.6 (after the tree and repair)
+     - -5,224.2
+     - -4.9
+     - not removed after 34 extra rounds
+     - not run
+     - 3,743 hold buffers at the tree
+     - 56%
+     - ``floorplan_trials.rst``
+   * - stag-trial
+     - 320
+     - banks on the south edge, passes capped at 40%, clean clone of 55e2d0b; stopped in global routing at 0.25
+     - +2.0 (after the tree and repair)
+     - 0.0
+     - -4.3
+     - not removed after 50 extra rounds
+     - not run
+     - 2,921 func and 331 shift hold buffers at the tree
+     - 56%
+     - ``floorplan_trials.rst``
 
 Slack in route-320 is on placement and global-route parasitics, not extracted ones. No run
 has reached detailed routing or sign-off yet, so DRC is not run.

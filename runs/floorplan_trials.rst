@@ -61,11 +61,15 @@ nets through the band. The staggered arrangement with capped passes met setup af
 tree and was chosen for A0 (commit f7eb69f).
 
 Neither global route removed its last overflow at the platform's adjustment. The router
-prints no overflow figure until it ends, so the size of what was left is not known. A0's
-global routing therefore runs at an adjustment of 0.10 with ``-allow_congestion``, counts the
-gcells left with overflow in ``7_grt_overflow.txt``, and lets the detailed router's markers
-judge the route (commit 6b92fb6). The gate that the plan set for detailed routing, no
-overflow at the platform's adjustment, is not met.
+prints no overflow figure until it ends, so the size of what was left is not known. On the
+staggered database we then tried 0.10, which was again removing overflow after 30 extra
+rounds (20 minutes) and was stopped, and no adjustment, which routed without overflow in 76
+seconds at 29.5% usage (M2 49.2%, M3 39.8%, M5 13.5%, M7 2.3%). A0's global routing therefore
+takes no adjustment and ``-allow_congestion``, counts the gcells left with overflow in
+``7_grt_overflow.txt``, and lets the detailed router's markers judge the route (commit
+ab86c65). The gate that the plan set for detailed routing, no overflow at the platform's
+adjustment, is not met. Usage is a third higher than in run a0-320 (22.5%), since the lower
+density target spreads the cells and lengthens the wires.
 
 What was not run
 ----------------
