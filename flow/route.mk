@@ -10,7 +10,7 @@ ROUTE_OPENROAD := env FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $
 DETAIL_ROUTE_THREADS ?= $(ROUTE_THREADS)
 DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) openroad -no_init -threads $(DETAIL_ROUTE_THREADS) -exit
 
-.PHONY: bvjr-cts bvjr-grt bvjr-route bvjr-eco bvjr-final
+.PHONY: bvjr-cts bvjr-grt bvjr-route bvjr-eco bvjr-final bvjr-picture
 
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
@@ -72,3 +72,9 @@ $(BVJR)/9_final.gds: $(BVJR)/9_final.def $(BVJR)/9_klayout.lyt
 	  -rd in_def=$(BVJR)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(BVJR)/9_klayout.lyt -rd out_file=$@.tmp -r $(FLOW_HOME)/util/def2stream.py
 	mv $@.tmp $@
+
+# Layout picture of the final GDS
+bvjr-picture: $(BVJR)/9_final.png
+
+$(BVJR)/9_final.png: $(BVJR)/9_final.gds flow/lib/layout_picture.py
+	GDS=$< LYP=$(ASAP7)/KLayout/asap7.lyp PNG=$@ $(RUN_STAGE) picture $(BVJR)/9_picture.log klayout -zz -r flow/lib/layout_picture.py
