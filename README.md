@@ -10,62 +10,62 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 
 ![placement of bizerte_vjr at 320 slots](runs/placement.png)
 
-Figures in the table below come from commit 20fc6a0 (route-320 and placement-320 in
-`runs/README.rst`) unless the Status section gives a newer run; the bench figures of the
-frozen RTL come from commit 9a999cb. Nothing has been detail-routed or signed off yet.
+No whole `make signoff` run has finished yet, so nothing is signed off and the table below
+does not come from one run. Each figure names the run that made it (rows in
+`runs/README.rst`); the RTL figures come from the bench at the frozen RTL (commit 9a999cb)
+and from CI at commit 645a4c7.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | WNS -1.2 ps (placed, ideal clock); +0.2 ps after global routing and repair (route-320, estimated parasitics) | open: not detail-routed or extracted |
-| hold at FF | 8 ps uncertainty | WNS -7.1 ps at placement; -1.8 ps after the clock tree and repair (run route-320) | open |
-| clock skew at port registers | within 30 ps of the mean (ASAP7) | 46.5 ps at SS, 48.8 ps at FF on the clock tree of run route-320 (project's skew check); 8.3 ps across the strip | open, listed in `signoff/pending` |
-| throughput | one descriptor in and one release out per cycle (bench goal 100%) | 100.0% (`test=workload`), 100.0% for one order class | met at RTL |
-| throughput near the latency cover | one descriptor a cycle | 100.0% (`test=cover`, `test=cover_varied`, commit 9a999cb) | met at RTL |
-| verdict to release, no contention | at most 9 cycles | 8 cycles | met at RTL |
-| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,546 cells after synthesis | set; above the planned cell count |
-| starting utilization | 52%, spares included | 52.0% expected, 52% placed | met |
-| SLVT share | at most 35% of cells | 0.6% (placed) | met at placement |
-| spares | at least 2% of cell area, every point within 15 um of a group | 2.33%, farthest point 13.1 um from a complete group (project's spare check on the placed database) | met at placement |
-| static IR drop | at most 2% per rail | not run | open |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30, 20 of 20 | met |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches, no exclusions (`signoff --only coverage` at commit 4068e3d) | met |
-| DRC, LVS, antennas | no class beyond a stock block's | not run | open |
-
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | -1.8 ps after global-route repair (estimated parasitics) | a0-320 | open: not extracted |
+| hold at FF | 8 ps uncertainty | 0.0 ps after global-route repair | a0-320 | open |
+| clock skew at port registers | within 30 ps of the mean (ASAP7) | 21.7 ps at SS, 21.2 ps at FF on placement parasitics | C3 | open, listed in `signoff/pending` |
+| throughput | one descriptor in and one release out per cycle (bench goal 100%) | 100.0% (`test=workload`), 100.0% for one order class | bench at 9a999cb | met at RTL |
+| throughput near the latency cover | one descriptor a cycle | 100.0% (`test=cover`, `test=cover_varied`) | bench at 9a999cb | met at RTL |
+| verdict to release, no contention | at most 9 cycles | 8 cycles | bench at 9a999cb | met at RTL |
+| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,546 cells after synthesis | synth-512, placement-320 | set; above the planned cell count |
+| starting utilization | 52%, spares included | 53.2% placed | CI at 645a4c7 | met |
+| die area | at most 29,830 um2 | 29,830.0 um2 (373.248 x 79.920 um) | a0-320 and every later run | met |
+| SLVT share | at most 35% of cells | 1.83% (placed) | CI at 645a4c7 | met at placement |
+| spares | at least 2% of cell area, every point within 15 um of a group | 2.27%, farthest point 13.9 um from a complete group | CI at 645a4c7 | met at placement |
+| static IR drop | at most 2% per rail | not run | | open |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 (survivor 24 proved equivalent by `make mutant-proof`), 20 of 20 | CI at 645a4c7 | met |
+| coverage | 90% of lines and branches | passed (`signoff --only coverage`) | CI at 645a4c7 | met |
+| DRC, LVS, antennas | no class beyond a stock block's | not run | | open |
 
 ## Status
 
-RTL freeze: the RTL is frozen at commit 9a999cb (the descriptor bank chosen at admission).
-Later RTL changes need a reason from a report, a review or a failing test, named in the
-commit.
+RTL freeze: the RTL is frozen at commit 9a999cb. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit.
 
-Closed since commit 20fc6a0: the bank change that admits one descriptor in every cycle near
-the latency cover (`test=cover` 100.0%, new `test=cover_varied` 100.0%, bench of commit
-9a999cb); the unit test of the 48-bit counter wrap (`make unit-tests`); a `[[crossing]]`
-entry for every crossing and reset pin (crossings check 13 of 13 on the placed database);
-the power workload window from `test=workload`; the `scan_en` buffer tree (567 buffers,
-fanout at most 24, run a0-320); the clock tree rebuilt to the port-skew target (run C3 on
-the route-320 placement: 21.7 ps at SS and 21.2 ps at FF against 30, placement parasitics);
-hold repair in `shift`; global routing and detailed routing as separate stages.
+Closed in this round of work:
+- The floorplan trials (`runs/floorplan_trials.rst`): every SRAM in one row on the north edge
+  against the staggered arrangement with its two passes capped at 40%. The row arrangement
+  stood at -68.6 ps of setup after the clock tree, the staggered one at +2.0 ps, so A0 keeps
+  the staggered arrangement. The marker and congestion maps of run a0-320 and their reading
+  are in `runs/drt_diagnosis.rst`.
+- Placement takes a density target just above the padded fill with one site of padding per
+  side, the clock rule is double spacing at the default width on trunk and branch nets only,
+  and an ECO stage (`flow/bizerte_vjr/eco.tcl`) sits between detailed routing and fill.
+- Mutant survivor 24 is proved equivalent to the design on the sign-off tool's own netlist
+  (`make mutant-proof`, with a bad case that must fail).
+- A0 and A1 share one sign-off include for everything but the design, the files and
+  `[frozen]`.
+- The GDS comparison refuses a moved spare, a master swapped in place, M1 added inside a
+  master and a device shape in the top. Hand-off views are written one corner and mode per
+  session (`make a0-views`, `make a1-views`).
 
 Open:
-- Detailed routing has not completed. Run drt-trial (`runs/drt_trial.rst`) left 4,161
-  violations after ten rounds, 97% of them in two areas south of the malware and data-loss
-  register files. Run a0-320 (commit 8239f80, clean clone) reached detailed routing with
-  setup -1.8 ps at SS and hold 0.0 ps at FF after global-route repair, and had 17,970
-  violations after round 5 (86,257 after round 0) when it was stopped at the end of the
-  session (`runs/reports/a0_320.txt`). No GDS exists yet.
-- The whole `make signoff` run has not been run, so nothing is signed off and
-  `runs/signoff.csv` does not exist yet.
-- One clock-tree buffer input is above the 60 ps clock-path limit in run C3 (84 ps at TT).
-- The A1 ECO scripts under `eco/` and `scripts/` (`compare_gds.py`, `eco_gate_count.py`,
-  `spare_map.tcl`) and `signoff/bizerte_vjr_a1.toml` are written but have not run on a
-  routed database.
+- No global route at the platform's 0.25 layer adjustment removed its overflow, so A0's
+  global route runs with no adjustment, and the plan's gate for detailed routing is not met.
+- A0 has not yet been detail-routed to the end, streamed to GDS or signed off, and
+  `runs/signoff.csv` does not exist.
+- The A1 ECO has not run on a routed A0. On a globally routed stand-in its credit change was
+  estimated at -48.9 ps of setup at SS through the spares.
 - The items in `signoff/pending`.
-- Mutant survivor 24 of `bvjr_alloc` stays a survivor; `tb/README.rst` argues that it
-  changes no output. Survivors 25 and 29 are caught since commit ab818bf.
 
-CI (`.ci/run`) passed on a clean clone of commit ab818bf with an empty HOME in 15.8
-minutes, inside the 20 minutes aimed at, with the bench and mutants running beside the flow.
+CI (`.ci/run`) passed on a clean clone of commit 645a4c7 with an empty HOME in 21.1 minutes,
+1.1 minutes over the 20 aimed at, while two routing runs shared the machine.
 
 ## Layout of the repository
 
@@ -100,6 +100,12 @@ placement, the floorplan and scan target check with its bad inputs, the early si
 the placed database and the project's own checks that need no clock tree.
 
 Other targets: `make model` (Murphi models, about 4 minutes), `make bvjr-place` and
-`make bvjr-report` (flow stages and reports), `make bvjr-cts`, `make bvjr-route` and
-`make bvjr-final` (clock tree, routing, fill and GDS; detailed routing has not yet completed),
-`make signoff` (the whole sign-off run; it needs the final database).
+`make bvjr-report` (flow stages and reports), `make bvjr-cts`, `make bvjr-grt`,
+`make bvjr-route`, `make bvjr-eco` and `make bvjr-final` (clock tree, global and detailed
+routing, the ECO stage, fill and GDS), `make bvjr-picture` (layout picture of the GDS),
+`make a1-spares`, `make a1-eco`, `make a1-gds`, `make a1-checks` and `make a1-signoff`
+(revision A1), `make a0-views` and `make a1-views` (hand-off views), and `make signoff` (the
+whole sign-off run). Stages repeat exactly only at the same thread counts, so the A0 run is
+made with
+
+    make signoff FLOW_THREADS=6 ROUTE_THREADS=6 DETAIL_ROUTE_THREADS=12
