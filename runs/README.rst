@@ -130,6 +130,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 2,921 func and 331 shift hold buffers at the tree
      - 56%
      - ``floorplan_trials.rst``
+   * - a0-stag
+     - 320
+     - staggered arrangement, capped passes, global route with no adjustment; detailed routing from the database that the gate refused
+     - -49.8 (after global-route repair)
+     - -4,977
+     - -14.2
+     - 0 (no adjustment)
+     - 83,029 after round 0
+     - 2,921 func and 331 shift hold buffers at the tree
+     - 56%
+     - ``a0_stag.rst``, ``reports/a0_stag_grt.txt``
 
-Slack in route-320 is on placement and global-route parasitics, not extracted ones. No run
-has reached detailed routing or sign-off yet, so DRC is not run.
+Slack is on placement or global-route parasitics, never extracted ones. No run has finished
+detailed routing or reached sign-off yet, so DRC is not run.
