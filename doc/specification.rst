@@ -349,6 +349,8 @@ next-slot list and stood at -68.6 ps of setup after the clock tree, against +2.0
 staggered one, so A0 keeps the staggered arrangement with the capped passes. The placer's
 density target is set just above the fill of the area outside the macros, padding included,
 so that cells do not gather in clusters, and every cell has one site of padding on each side.
+In run a0-stag this spread raised the global-route demand by a third against run a0-320, so
+the target is still open.
 
 The core sits 2.16 um inside the die, a whole number of rows and M4 track pitches, so a
 macro flush with the core edge keeps its pins on tracks, and the width is a multiple of

@@ -58,8 +58,13 @@ Closed in this round of work:
 Open:
 - No global route at the platform's 0.25 layer adjustment removed its overflow, so A0's
   global route runs with no adjustment, and the plan's gate for detailed routing is not met.
-- A0 has not yet been detail-routed to the end, streamed to GDS or signed off, and
-  `runs/signoff.csv` does not exist.
+- A0 has not been detail-routed to the end, streamed to GDS or signed off, and
+  `runs/signoff.csv` does not exist. Run a0-stag (`runs/a0_stag.rst`) ended global-route
+  repair at -49.8 ps setup and -14.2 ps hold, so the stage's own gate refused it. Detailed
+  routing, started by hand from that database to measure it, left 83,029 violations after
+  round 0. The lower density target raised the global-route demand by a third against run
+  a0-320 (29.5% against 22.5% usage), which is the next thing to undo.
+- A `make signoff` from a clean checkout stops at the global-route gate.
 - The A1 ECO has not run on a routed A0. On a globally routed stand-in its credit change was
   estimated at -48.9 ps of setup at SS through the spares.
 - The items in `signoff/pending`.
