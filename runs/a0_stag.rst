@@ -66,10 +66,21 @@ Detailed route
      - violations
    * - 0
      - 83,029
+   * - 1
+     - 42,094
 
 Round 0 left more violations than run drt-trial (60,546) and about as many as run a0-320
 (86,257). Short and end-of-line keep-out markers on M2 lead (12,067 and 18,141). The router
 was still running when the figures above were taken.
+
+The marker map of round 1 (``drt_markers_a0_stag.png``, drawn by ``runs/scripts/diag_maps.py``
+from ``8_route_drc.rpt-1.rpt``) shows that the caps did empty the passes, and that the hot
+spot moved to the band above bank 1, x 250 to 300 um and y 40 to 70 um, with a lesser one
+above bank 0. Binned by 40 um in x, 69% of the markers lie between x 240 and 320 um. Above a
+bank the band is only 33.6 um tall, and it is the only way east and west there, so the cells
+that the cap pushed out of the pass crowd the one place left for the through-nets. The router
+writes at most 10,000 markers of a type to its report, so the map holds 33,083 of the 42,094
+markers (shorts and end-of-line keep-outs are cut off).
 
 What was not run
 ----------------

@@ -19,7 +19,7 @@ VERTICAL = ["M3", "M5", "M7"]
 MARKER_COLOURS = {
     "Short": 0xd62728, "Lef58EolKeepOut": 0x1f77b4, "Rect Only": 0xff7f0e, "Metal Spacing": 0x2ca02c,
     "Lef58SpacingEndOfLine": 0x9467bd, "Lef58CutSpacingTable": 0x8c564b, "Cut Short": 0xe377c2,
-    "Recheck": 0x7f7f7f,
+    "Recheck": 0x7f7f7f, "Corner Spacing": 0x17becf,
 }
 USAGE_STEPS = [(0.5, "below 50%", 0xe8eef4), (0.7, "50-70%", 0xa6c8e0), (0.85, "70-85%", 0xf6d55c),
                (1.0, "85-100%", 0xf28e2b), (None, "overflow", 0xc00000)]
