@@ -65,7 +65,8 @@ Open:
   round 0. The lower density target raised the global-route demand by a third against run
   a0-320 (29.5% against 22.5% usage), which is the next thing to undo.
 - A `make signoff` from a clean checkout stops at the global-route gate.
-- The A1 ECO has not run on a routed A0. On a globally routed stand-in its credit change was
+- The A1 ECO has not run on a routed A0. The A1 RTL (A0's with the patch in `eco/`) passed
+  the bench, 16 of 16 runs (`make a1-bench`), and synthesizes (`make a1-synth`). On a globally routed stand-in its credit change was
   estimated at -48.9 ps of setup at SS through the spares.
 - The items in `signoff/pending`.
 
