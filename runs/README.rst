@@ -137,7 +137,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - -4,977
      - -14.2
      - 0 (no adjustment)
-     - 83,029 after round 0
+     - 28,911 after round 3 (83,029 after round 0), stopped
      - 2,921 func and 331 shift hold buffers at the tree
      - 56%
      - ``a0_stag.rst``, ``reports/a0_stag_grt.txt``

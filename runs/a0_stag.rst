@@ -68,10 +68,15 @@ Detailed route
      - 83,029
    * - 1
      - 42,094
+   * - 2
+     - 42,377
+   * - 3
+     - 28,911
 
 Round 0 left more violations than run drt-trial (60,546) and about as many as run a0-320
-(86,257). Short and end-of-line keep-out markers on M2 lead (12,067 and 18,141). The router
-was still running when the figures above were taken.
+(86,257). Short and end-of-line keep-out markers on M2 lead (12,067 and 18,141). At about 10 minutes
+a round on 12 threads the route would not have reached zero in the session, so it was
+stopped after round 3, and no routed database was saved.
 
 The marker map of round 1 (``drt_markers_a0_stag.png``, drawn by ``runs/scripts/diag_maps.py``
 from ``8_route_drc.rpt-1.rpt``) shows that the caps did empty the passes, and that the hot

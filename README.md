@@ -61,8 +61,9 @@ Open:
 - A0 has not been detail-routed to the end, streamed to GDS or signed off, and
   `runs/signoff.csv` does not exist. Run a0-stag (`runs/a0_stag.rst`) ended global-route
   repair at -49.8 ps setup and -14.2 ps hold, so the stage's own gate refused it. Detailed
-  routing, started by hand from that database to measure it, left 83,029 violations after
-  round 0. The lower density target raised the global-route demand by a third against run
+  routing, started by hand from that database to measure it, left 28,911 violations after
+  round 3 (83,029 after round 0) and was stopped; the hot spot moved from the capped passes
+  to the band above bank 1 (`runs/drt_markers_a0_stag.png`). The lower density target raised the global-route demand by a third against run
   a0-320 (29.5% against 22.5% usage), which is the next thing to undo.
 - A `make signoff` from a clean checkout stops at the global-route gate.
 - The A1 ECO has not run on a routed A0. The A1 RTL (A0's with the patch in `eco/`) passed
