@@ -90,5 +90,4 @@ markers (shorts and end-of-line keep-outs are cut off).
 What was not run
 ----------------
 
-The ECO stage, fill, GDS, the layout picture and the sign-off run were not reached. No marker
-map of this run was drawn.
+The ECO stage, fill, GDS, the layout picture and the sign-off run were not reached.
