@@ -132,7 +132,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``floorplan_trials.rst``
    * - a0-stag
      - 320
-     - staggered arrangement, capped passes, global route with no adjustment; detailed routing from the database that the gate refused
+     - clean clone at commit cb23829: staggered arrangement, capped passes, global route with no adjustment; detailed routing from the database that the gate refused
      - -49.8 (after global-route repair)
      - -4,977
      - -14.2

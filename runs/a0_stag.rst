@@ -5,7 +5,7 @@ Run a0-stag is A0 with the floorplan that the floorplan trials chose: the banks 
 edge, the two passes capped at 40% density, a density target just above the padded fill,
 and the clock rule at double spacing on trunk and branch nets only. Its stages up to the
 clock tree are those of run stag-trial (same inputs); global routing and everything after it
-ran in the same clone once main had reached the global-route settings below. Stages ran at 6
+ran in the same clone, at commit cb23829. Stages ran at 6
 threads, detailed routing at 12.
 
 Global route
@@ -90,4 +90,5 @@ markers (shorts and end-of-line keep-outs are cut off).
 What was not run
 ----------------
 
-The ECO stage, fill, GDS, the layout picture and the sign-off run were not reached.
+The ECO stage, fill, GDS, the routed layout picture and the sign-off run were not reached.
+The placement picture of this run is ``placement_a0_stag.png`` (make bvjr-report).

@@ -8,7 +8,7 @@ traffic manager once its verdicts are in and it heads its order class, one descr
 and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock with a
 100 MHz APB clock, as one flat level with 14 SRAM macros.
 
-![placement of bizerte_vjr at 320 slots](runs/placement.png)
+![placement of run a0-stag (commit cb23829): staggered arrangement, passes capped at 40%; no routed layout exists yet](runs/placement_a0_stag.png)
 
 No whole `make signoff` run has finished yet, so nothing is signed off and the table below
 does not come from one run. Each figure names the run that made it (rows in
@@ -59,7 +59,7 @@ Open:
 - No global route at the platform's 0.25 layer adjustment removed its overflow, so A0's
   global route runs with no adjustment, and the plan's gate for detailed routing is not met.
 - A0 has not been detail-routed to the end, streamed to GDS or signed off, and
-  `runs/signoff.csv` does not exist. Run a0-stag (`runs/a0_stag.rst`) ended global-route
+  `runs/signoff.csv` does not exist. Run a0-stag (`runs/a0_stag.rst`, clean clone at commit cb23829) ended global-route
   repair at -49.8 ps setup and -14.2 ps hold, so the stage's own gate refused it. Detailed
   routing, started by hand from that database to measure it, left 28,911 violations after
   round 3 (83,029 after round 0) and was stopped; the hot spot moved from the capped passes
