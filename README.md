@@ -71,8 +71,9 @@ Open:
   estimated at -48.9 ps of setup at SS through the spares.
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on a clean clone of commit 645a4c7 with an empty HOME in 21.1 minutes,
-1.1 minutes over the 20 aimed at, while two routing runs shared the machine.
+CI (`.ci/run`) passed on a clean clone of commit 7bfbb96 with an empty HOME in 24.0 minutes,
+4 minutes over the 20 aimed at, while a placement report shared the machine (21.1 minutes at
+commit 645a4c7 beside two routing runs). The CI time is open.
 
 ## Layout of the repository
 
