@@ -11,14 +11,14 @@ CREDIT_REF ?= 6937c7f
 .PHONY: mutant-proof mutant-proof-bad-case credit-proof credit-proof-bad-case
 
 mutant-proof:
-	tests/formal/mutant24_equiv.sh -m $(FORMAL_MUTANTS) -w $(FORMAL_WORK)/mutant24
+	tests/formal/read_row_mutant_equiv.sh -m $(FORMAL_MUTANTS) -w $(FORMAL_WORK)/read_row_mutant
 
 # Bit 7 held in place of bit 6 must give a difference, exit status 1; a pass or no verdict fails
 mutant-proof-bad-case:
-	log=$(FORMAL_WORK)/mutant24_bad7.log; mkdir -p $(FORMAL_WORK); \
-	tests/formal/mutant24_equiv.sh -m $(FORMAL_MUTANTS) -w $(FORMAL_WORK)/mutant24_bad7 -b 7 > $$log 2>&1; status=$$?; \
+	log=$(FORMAL_WORK)/read_row_mutant_bad7.log; mkdir -p $(FORMAL_WORK); \
+	tests/formal/read_row_mutant_equiv.sh -m $(FORMAL_MUTANTS) -w $(FORMAL_WORK)/read_row_mutant_bad7 -b 7 > $$log 2>&1; status=$$?; \
 	cat $$log; \
-	if [ $$status -eq 1 ] && tail -1 $$log | grep -q '^FAIL mutant 24 with bit 7 held instead (bad case): differs'; then \
+	if [ $$status -eq 1 ] && tail -1 $$log | grep -q '^FAIL read-row mutant with bit 7 held instead (bad case): differs'; then \
 	  echo "PASS mutant-proof bad case: the proof refused bit 7 held at 0"; \
 	else echo "FAIL mutant-proof bad case: exit status $$status, not a difference found, see $$log"; exit 1; fi
 

@@ -4,7 +4,9 @@
 usage: tests/formal/mutant_netlist.py MUTANTS_DIR WORK_DIR CHANGE [BAD_BIT]
 
 signoff_select turns no mutant on and signoff_select_mutant only the one whose change in
-mutants.csv is CHANGE. A BAD_BIT moves that mutant's stuck bit up the same sum.
+mutants.csv is CHANGE, written as there but without the RTL line number ("FILE: ..."). The
+tool numbers its mutants anew with every draw, so the number is read from the matching row.
+A BAD_BIT moves that mutant's stuck bit up the same sum.
 """
 import csv
 import re
@@ -22,16 +24,24 @@ def main():
     mutants_dir, work_dir, change = sys.argv[1:4]
     bad_bit = int(sys.argv[4]) if len(sys.argv) == 5 else None
 
-    # Mutant number, by its change
+    # Mutant number, by its place and change
+    # An edit higher up in the RTL file moves the line number that mutants.csv gives, so the
+    # line is left out of the match.
     try:
         with open(f"{mutants_dir}/mutants.csv", newline="") as table:
             rows = list(csv.DictReader(table))
     except (OSError, csv.Error) as error:
         fail(f"can't read mutants.csv: {error}")
-    found = [row for row in rows if row.get("change") == change]
-    if len(found) != 1:
-        fail(f"{len(found)} rows of mutants.csv have the change, not 1: {change}")
+    if not rows or not {"number", "verdict", "change"} <= set(rows[0]):
+        fail("mutants.csv has no rows with number, verdict and change")
+    found = [row for row in rows if re.sub(r"^([^:]+):\d+: ", r"\1: ", row["change"] or "") == change]
+    if not found:
+        fail(f"no mutant in mutants.csv has the change {change}")
+    if len(found) > 1:
+        numbers = " ".join(row["number"] for row in found)
+        fail(f"{len(found)} mutants in mutants.csv ({numbers}) have the change {change}, not 1")
     number = int(found[0]["number"])
+    change = found[0]["change"]
     print(f"mutant {number}: {found[0]['verdict']}, {change}")
 
     try:

@@ -1,6 +1,7 @@
-# Mutant 24 against the design, both taken from the sign-off mutants check's own netlist
+# The read-row mutant against the design, both taken from the sign-off mutants check's own
+# netlist
 #
-# Run by tests/formal/mutant24_equiv.sh from its work folder, which holds netlist.v and
+# Run by tests/formal/read_row_mutant_equiv.sh from its work folder, which holds netlist.v and
 # select.v from tests/formal/mutant_netlist.py and the tool's boxes.v.
 
 # Design and mutant

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Equivalence proof of mutant 24 on the sign-off mutants check's own netlist, not on one built here
+# Equivalence proof of the read-row mutant on the sign-off mutants check's own netlist, not on
+# one built here
 #
-# usage: tests/formal/mutant24_equiv.sh [-m MUTANTS_DIR] [-w WORK_DIR] [-b BIT]
+# usage: tests/formal/read_row_mutant_equiv.sh [-m MUTANTS_DIR] [-w WORK_DIR] [-b BIT]
 # MUTANTS_DIR is where 'make mutants' leaves mutated.v and mutants.csv. With -b 7 or -b 8,
 # bit BIT of the sum is held at 0 in place of bit 6, and the proof must fail.
 # Exit status: 0 proved, 1 a difference found, 2 no verdict.
@@ -10,21 +11,21 @@ cd "$(dirname "$0")/../.."
 root=$(pwd)
 
 mutants=build/signoff/mutants/mutants
-work=build/formal/mutant24
+work=build/formal/read_row_mutant
 bad_bit=""
 while getopts "m:w:b:" option; do
   case $option in
     m) mutants=$OPTARG ;;
     w) work=$OPTARG ;;
     b) bad_bit=$OPTARG ;;
-    *) echo "FAIL mutant 24: usage: $0 [-m MUTANTS_DIR] [-w WORK_DIR] [-b 7|8]"; exit 2 ;;
+    *) echo "FAIL read-row mutant: usage: $0 [-m MUTANTS_DIR] [-w WORK_DIR] [-b 7|8]"; exit 2 ;;
   esac
 done
-name="mutant 24"
+name="read-row mutant"
 case $bad_bit in
   "") ;;
-  7 | 8) name="mutant 24 with bit $bad_bit held instead (bad case)" ;;
-  *) echo "FAIL mutant 24: -b takes 7 or 8, not $bad_bit"; exit 2 ;;
+  7 | 8) name="read-row mutant with bit $bad_bit held instead (bad case)" ;;
+  *) echo "FAIL read-row mutant: -b takes 7 or 8, not $bad_bit"; exit 2 ;;
 esac
 timeout_seconds=${FORMAL_TIMEOUT:-300}
 
@@ -42,13 +43,13 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# Both the number and the change must match, so that a run that numbers the mutants
-# otherwise stops here
-change="rtl/bvjr_alloc.sv:293: bit 6 of '9'(slot[8:1]) + 9'(bank == 0 ? ODDS : EVENS)' stuck at 0, in the logic of u_alloc.g_bank[1].read_row (Yosys's \$add, pin Y, bit 6 of 9)"
-python3 tests/formal/mutant_netlist.py "$mutants" "$work" "$change" $bad_bit > "$work/netlist.log" 2>&1 \
-  || { cat "$work/netlist.log"; undecided "the netlist could not be prepared"; }
+# The mutant, by its change as mutants.csv gives it, less the line number
+change="rtl/bvjr_alloc.sv: bit 6 of '9'(slot[8:1]) + 9'(bank == 0 ? ODDS : EVENS)' stuck at 0, in the logic of u_alloc.g_bank[1].read_row (Yosys's \$add, pin Y, bit 6 of 9)"
+if ! python3 tests/formal/mutant_netlist.py "$mutants" "$work" "$change" $bad_bit > "$work/netlist.log" 2>&1; then
+  reason=$(sed -n 's/^mutant netlist: //p' "$work/netlist.log" | tail -n 1)
+  undecided "${reason:-the netlist could not be prepared, see $work/netlist.log}"
+fi
 cat "$work/netlist.log"
-grep -q "^mutant 24: " "$work/netlist.log" || undecided "mutants.csv gives the change another number: $(head -1 "$work/netlist.log")"
 cp "$mutants/boxes.v" "$work/boxes.v"
 
 # Proof. YOSYS_MAX_THREADS=2 gave three threads (two workers beside the main one), so one
@@ -56,7 +57,7 @@ cp "$mutants/boxes.v" "$work/boxes.v"
 start=$SECONDS
 log=$work/yosys.log
 (cd "$work" && YOSYS_MAX_THREADS=1 timeout "$timeout_seconds" \
-  yosys -q -l yosys.log -s "$root/tests/formal/mutant24_equiv.ys" > /dev/null 2>&1)
+  yosys -q -l yosys.log -s "$root/tests/formal/read_row_mutant_equiv.ys" > /dev/null 2>&1)
 status=$?
 seconds=$((SECONDS - start))
 
