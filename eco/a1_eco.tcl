@@ -83,27 +83,10 @@ proc scan_only {iterm} {
   return 1
 }
 
-proc centre_um {inst} {
-  global dbu
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
 proc distance_um {a b} {
   lassign [centre_um $a] xa ya
   lassign [centre_um $b] xb yb
   expr {abs($xa - $xb) + abs($ya - $yb)}
-}
-
-proc centroid {insts} {
-  set sx 0.0
-  set sy 0.0
-  foreach inst $insts {
-    lassign [centre_um $inst] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
 }
 
 # Logic simulation

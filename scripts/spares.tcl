@@ -64,6 +64,7 @@ while 1 {
   if {[llength $points] >= $wanted} break
   set pitch [expr {$pitch * 0.97}]
 }
+set grid_groups [llength $points]
 
 # Reach: every point of a 1 um raster outside the macro boxes lies within reach of a group,
 # measured to the group's farthest cell, as the spare check measures it. Halos and the slivers
@@ -157,7 +158,7 @@ proc make_group {index x y orient status} {
   return $cells
 }
 
-# Grid groups
+# Grid and reach groups
 set index 0
 foreach point $points {
   lassign $point x y
@@ -165,7 +166,7 @@ foreach point $points {
   make_group $index $x $row_y R0 PLACED
   incr index
 }
-set grid_groups $index
+set reach_groups [expr {$index - $grid_groups}]
 
 # Groups beside the respin's logic
 # The A1 changes patch the credit unit's stop test and the data-loss enforce bit of the
@@ -175,23 +176,6 @@ set grid_groups $index
 # them and the distance holds.
 proc plain_name {object} {
   string map {\\ {}} [$object getName]
-}
-
-proc centre_um {inst} {
-  global dbu
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
-proc centroid {insts} {
-  set sx 0.0
-  set sy 0.0
-  foreach inst $insts {
-    lassign [centre_um $inst] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-  }
-  list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
 }
 
 proc find_flops {pattern} {
@@ -386,6 +370,7 @@ foreach inst $held {
 }
 
 set spare_area [expr {$index * $group_area}]
-puts [format "spares: %d groups of %.3f um2, %d at a %.1f um pitch and %d beside the respin's logic, %.1f um2 or %.2f%% of %.0f um2 of cells, farthest point %.1f um from the grid" \
-  $index $group_area $grid_groups $pitch [expr {$index - $grid_groups}] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $farthest]
+puts [format "spares: %d groups of %.3f um2, %d at a %.1f um pitch, %d for points beyond reach of the grid and %d beside the respin's logic, %.1f um2 or %.2f%% of %.0f um2 of cells, farthest point %.1f um from a grid or reach group" \
+  $index $group_area $grid_groups $pitch $reach_groups [expr {$index - $grid_groups - $reach_groups}] \
+  $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area $farthest]
 foreach line $focus_lines { puts $line }

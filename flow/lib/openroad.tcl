@@ -81,6 +81,24 @@ proc macro_edges {pattern} {
   list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::max {*}$east]
 }
 
+# Centre of an instance, and the mean centre of a list of them, in um
+proc centre_um {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc centroid {insts} {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [centre_um $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+}
+
 # Opens the database that an earlier stage saved
 proc open_stage {odb} {
   global func_sdc
