@@ -116,7 +116,19 @@ foreach engine $engines {
     set free $cut
   }
   set free [lsort -real -index 0 $free]
-  set names [lsort -dictionary [port_names "${engine}_disp_* ${engine}_vrd_*"]]
+  # Each bus's valid and ready stand in the middle of its data pins, since they reach every
+  # data register of the port. At the end of the span (run list-west) the dlp disp_ready net
+  # ran 34 um to its farthest output register.
+  set names {}
+  foreach {bus controls} [list ${engine}_disp_data [list ${engine}_disp_ready ${engine}_disp_valid] \
+    ${engine}_vrd_data [list ${engine}_vrd_ready ${engine}_vrd_valid]] {
+    set bits [lsort -dictionary [port_names "${bus}*"]]
+    set half [expr {[llength $bits] / 2}]
+    lappend names {*}[lrange $bits 0 $half-1] {*}$controls {*}[lrange $bits $half end]
+  }
+  if {[lsort $names] ne [lsort [port_names "${engine}_disp_* ${engine}_vrd_*"]]} {
+    error "engine $engine: pin order does not hold exactly its dispatch and verdict ports"
+  }
   set length 0.0
   foreach piece $free { set length [expr {$length + [lindex $piece 1] - [lindex $piece 0]}] }
   set pitch [expr {$track_pitch * floor($length / [llength $names] / $track_pitch)}]

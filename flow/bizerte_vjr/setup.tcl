@@ -90,6 +90,8 @@ set grt_layer_adjustment 0.25
 # target just above the padded fill (0.53, one site of padding) and its global-route demand
 # rose by a third, with more detailed-routing violations after each round.
 set place_density 0.60
+# Dispatch cells farther than this, in um, beyond their engine's pin span are moved into it
+set dispatch_reach 30.0
 set cell_padding 0
 set port_buffer BUFx4_ASAP7_75t_L
 set max_repair_utilization 0.70
