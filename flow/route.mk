@@ -32,7 +32,7 @@ $(BVJR)/6_cts.odb: $(BVJR)/6_cts.inputs
 
 # Global route and repair on its parasitics
 $(BVJR)/7_grt.inputs: $(BVJR)/6_cts.odb FORCE
-	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl eco/a1_eco.tcl flow/lib/eco_route.tcl \
+	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl flow/lib/port_groups.tcl eco/a1_eco.tcl flow/lib/eco_route.tcl \
 	  constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/7_grt.odb: $(BVJR)/7_grt.inputs

@@ -12,12 +12,11 @@ set_dont_use $dont_use_cells
 puts "routing layers [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 
 # Global route
-# At the platform's adjustment ($grt_layer_adjustment) the router was still removing
-# overflow after its 50 extra rounds in the floorplan trial of the staggered arrangement, and
-# then began dropping clock rules to make room. A lighter adjustment is used, the overflow left
-# is counted from the congestion report and written down, and detailed routing goes on, so
-# that its markers judge the route.
-set route_adjustment [expr {[info exists ::env(BVJR_GRT_ADJUSTMENT)] ? $::env(BVJR_GRT_ADJUSTMENT) : 0.0}]
+# At the platform's adjustment ($grt_layer_adjustment), as the plan's gate asks. With the
+# next-slot list at the west end of the order fence the first route there had no overflow
+# (run list-west). BVJR_GRT_ADJUSTMENT sets another for a trial, and the gate then misses.
+# Overflow is counted from the congestion report and written down.
+set route_adjustment [expr {[info exists ::env(BVJR_GRT_ADJUSTMENT)] ? $::env(BVJR_GRT_ADJUSTMENT) : $grt_layer_adjustment}]
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 file delete -force $build_dir/7_congestion.rpt
 global_route -congestion_report_file $build_dir/7_congestion.rpt -allow_congestion -verbose
@@ -83,6 +82,8 @@ read_sdc $func_sdc
 
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_timing.rpt
+source flow/lib/port_groups.tcl
+report_port_groups $build_dir/7_grt_ports.rpt
 report_design_area
 save_stage $build_dir/7_grt.odb
 
