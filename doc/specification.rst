@@ -655,6 +655,25 @@ clear of every macro's span: ids over the west end section, mal between column 0
 fence, dlp between the fence and column 1, and app over the east end section. The app pins
 have 18.4 um of free edge and sit on every second M5 track, the densest of the four. The
 ``desc_*`` and ``rel_*`` pins lie west and east of the policy macro, between the columns.
+Within each engine's pins, ``E_disp_ready`` and ``E_disp_valid`` stand in the middle of the
+``E_disp_data`` pins, and ``E_vrd_ready`` and ``E_vrd_valid`` in the middle of the
+``E_vrd_data`` pins, since each reaches every data register of its port.
+
+Each dispatch unit is held to its pins after global placement. ``E_disp_ready`` reaches the
+88 output registers and the read pointer through the pop, and synthesis merges the pop into
+the FIFO's read mux, so the ready path is as long as the distance from the pins to wherever
+the placer puts the FIFO. Left free, the placer spread the dlp FIFO from x 109 to 319 um,
+with its read mux 130 um west of the dlp pins, and run list-west missed setup at global
+route by 58.1 ps on that path. The placement stage therefore moves every register of the
+unit into the x span of the engine's dispatch pins when it lies more than 30 um beyond that
+span, keeping its height and its order in x, together with every cell that feeds a register
+of the unit other than the FIFO entries (traced back to registers and ports). Detailed
+placement then legalises them. The entries are moved, but not the admission record's wires
+in front of them, which all four engines share. Fences under the pins were tried first and
+dropped: the placer takes every partial blockage of the core (855 um2 at their density) off
+each fence's area, so each fence needed about 1,600 um2 and four of them pushed the central
+units apart (setup -142 ps after placement), and one fence for dlp alone made global
+placement diverge (GPL-0305).
 
 Runs stacked-1 to stacked-4 tried the arrangement through placement, against the staggered
 placement of run base-trial. They ran at 4 threads from commit 6937c7f with the changes of
