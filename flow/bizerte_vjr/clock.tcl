@@ -176,12 +176,62 @@ dict for {name pins} $macro_pins {
 }
 global_connect
 
+# Loads handed to a nearer sibling
+# An H-tree split can fall across an SRAM bank. In run clock-4, on run list-west's placement,
+# a last-level buffer west of bank 0 drove two leaf buffers 53 um away on its east side, and
+# their inputs had 70 and 71 ps edges at the slow corner. A load beyond $clock_fanout_reach um from its
+# buffer moves to a buffer on the same input net that is at most half as far, so that it keeps
+# its number of stages.
+set reach [expr {$clock_fanout_reach * $dbu}]
+proc tree_buffer {inst} {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_macro_* $name] || [string match clkbuf_regs_* $name]} { return 0 }
+  set net [[$inst findITerm Y] getNet]
+  expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
+}
+set handed 0
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} continue
+  set siblings {}
+  foreach iterm [clock_loads $input] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [tree_buffer $other]} { lappend siblings $other }
+  }
+  if {![llength $siblings]} continue
+  lassign [pin_location [$inst findITerm Y]] x0 y0
+  set loads [clock_loads [[$inst findITerm Y] getNet]]
+  set remaining [llength $loads]
+  foreach load $loads {
+    if {$remaining < 2} break
+    lassign [pin_location $load] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance <= $reach} continue
+    set best ""
+    set best_distance $distance
+    foreach other $siblings {
+      lassign [pin_location [$other findITerm Y]] x1 y1
+      set other_distance [expr {abs($x - $x1) + abs($y - $y1)}]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "" || 2 * $best_distance > $distance} continue
+    $load disconnect
+    $load connect [[$best findITerm Y] getNet]
+    incr remaining -1
+    incr handed
+  }
+}
+puts "handed $handed clock loads to sibling buffers"
+
 # Fanout buffers beside their loads
 # The builder leaves a last-level buffer on its H-tree point, which can lie 30 to 70 um from
 # the leaf buffers that it drives. Their inputs then had 70 to 90 ps edges at the slow corner.
 # A buffer with three loads or more, the farthest beyond $clock_fanout_reach um, is moved to
 # the centre of its loads, off the macros.
-set reach [expr {$clock_fanout_reach * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -209,10 +259,11 @@ puts "moved $moved clock fanout buffers"
 
 # Repeaters on long clock wires
 # The tree builder joined the clock port on the west edge to the root with two buffers 113
-# and 115 um apart. Every load of a clock net with two loads or fewer gets as many evenly
-# spaced buffers as the farthest one needs at $clock_repeater_distance um apart, so that the
-# branches keep the same number of stages. A repeater on one branch of the root net alone had
-# moved the gated registers 12 ps later than the others at the slow corner.
+# and 115 um apart. Every load of a clock net with two loads or fewer gets the same number of
+# evenly spaced buffers, one for each whole $clock_repeater_distance um to the farthest load
+# less one, so that the branches keep the same number of stages. A repeater on one branch of
+# the root net alone had moved the gated registers 12 ps later than the others at the slow
+# corner.
 set repeater_master [[ord::get_db] findMaster $clock_buffer]
 set stretch [expr {$clock_repeater_distance * $dbu}]
 set repeaters 0
@@ -235,7 +286,7 @@ foreach net [$block getNets] {
     lassign [pin_location $load] x1 y1
     set farthest [expr {max($farthest, abs($x1 - $x0) + abs($y1 - $y0))}]
   }
-  set count [expr {int(ceil($farthest / $stretch)) - 1}]
+  set count [expr {$farthest / $stretch - 1}]
   foreach load $loads {
     lassign [pin_location $load] x1 y1
     set target $load
@@ -267,6 +318,61 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 report_stage_timing $build_dir/6_cts_pre_repair.rpt
+
+# Clock drivers sized for the checked wire
+# The tree is built with M5 wires, while the clock-slew check takes the platform's clock wire
+# of 51 ohm/um. A buffer or clock gate of the tree whose loads see more than
+# $clock_slew_target ps with that wire at the slow corner steps up one size, for two rounds.
+# The target stays close to the limit because a larger buffer also loads the net above it and
+# delays the registers under its neighbours.
+proc clock_tree_cells {} {
+  global block
+  set cells {}
+  set nets [lmap port {clk pclk} {get_nets [[[$block findBTerm $port] getNet] getName]}]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^(BUF|ICG)} [get_property [get_property $cell liberty_cell] name]]} continue
+      lappend cells $cell
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[llength $output]} { lappend nets $output }
+    }
+  }
+  return $cells
+}
+
+set next_size {BUFx12 BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3}
+source $platform_dir/setRC.tcl
+set sized 0
+foreach round {1 2} {
+  estimate_parasitics -placement
+  set steps {}
+  foreach cell [clock_tree_cells] {
+    set master [get_property [get_property $cell liberty_cell] name]
+    if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size flavour] || ![dict exists $next_size $size]} continue
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $clock_slew_target} { lappend steps $cell "[dict get $next_size $size]$flavour" $worst }
+  }
+  foreach {cell master worst} $steps {
+    puts [format "%s: %.1f ps at its loads, now %s" [get_full_name $cell] $worst $master]
+    replace_cell $cell $master
+    incr sized
+  }
+}
+set_wire_rc -clock -layer M5
+puts "sized up $sized clock drivers"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 
 # Repair in the functional mode
 # The SRAM inputs need about 50 ps of hold at every corner, so the hold repair adds buffers

@@ -107,4 +107,8 @@ set scan_enable_fanout 24
 set macro_clock_buffer BUFx24_ASAP7_75t_L
 set gate_span 60
 set clock_fanout_reach 30
-set clock_repeater_distance 40
+# At 40 um the BUFx4 that the SDC puts on the clock port drove 59 um of wire to the first root
+# repeater, with a 65 ps edge at its input at the slow corner in run clock-4.
+set clock_repeater_distance 30
+# Slew in ps at the slow corner, with the platform's clock wire
+set clock_slew_target 58
