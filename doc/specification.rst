@@ -673,7 +673,12 @@ in front of them, which all four engines share. Fences under the pins were tried
 dropped: the placer takes every partial blockage of the core (855 um2 at their density) off
 each fence's area, so each fence needed about 1,600 um2 and four of them pushed the central
 units apart (setup -142 ps after placement), and one fence for dlp alone made global
-placement diverge (GPL-0305).
+placement diverge (GPL-0305). Only the mal and dlp units are moved. The ids and app pins
+stand on both sides of their store pair, so cells moved into that span piled onto the
+stores, detailed placement pushed spare groups apart, and the spare check found a point
+17.65 um from a complete group above the app pair (CI on commit 06d25a7). The ids and app
+units stay where the placer puts them, in their end sections, and the port-group report of
+the global-route stage shows their ready paths with the others.
 
 Runs stacked-1 to stacked-4 tried the arrangement through placement, against the staggered
 placement of run base-trial. They ran at 4 threads from commit 6937c7f with the changes of

@@ -39,7 +39,8 @@ global_placement -density $place_density -pad_left $cell_padding -pad_right $cel
 # Instead, the unit's registers and the logic that feeds all but its FIFO entries (the read mux
 # and the pop, found by tracing back to registers and ports) are moved into the
 # x span of the engine's dispatch pins when they lie more than $dispatch_reach um beyond it,
-# in their old x order and at their old height, and detailed placement legalises them.
+# in their old x order and at their old height, and detailed placement legalises them. Only
+# the mal and dlp units move, since the other two have a store pair within their pin span.
 proc dispatch_cone {insts} {
   set cone {}
   set queue $insts
@@ -71,6 +72,20 @@ foreach engine $engines {
   }
   set pin_west [tcl::mathfunc::min {*}$pin_xs]
   set pin_east [tcl::mathfunc::max {*}$pin_xs]
+
+  # The ids and app pins stand on both sides of their store pair, and cells moved into that span
+  # piled onto the stores: detailed placement then pushed spare cells apart, and a point above
+  # the app pair lay 17.65 um from a complete group (CI on commit 06d25a7).
+  set over_macro 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] / double($dbu) > $pin_west && [$box xMin] / double($dbu) < $pin_east} { set over_macro 1 }
+  }
+  if {$over_macro} {
+    puts "dispatch $engine: a macro stands within the pin span, cells left where they are"
+    continue
+  }
 
   set registers {}
   set ends {}
