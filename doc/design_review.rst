@@ -267,16 +267,25 @@ a0-stag, and ran nothing. It found F1 to F5.
    * - F3
      - The flow's gate for detailed routing differed from the plan and kept no margin for A1.
      - high
-     - The flow's gate is now the plan's and ``make signoff`` reports its misses. The margin
-       is not kept: A1 cost about 87 ps on the credit stop path of run pass1. Open.
-     - run pass1 (``7_grt_gate.txt``, A1 rehearsal)
+     - The flow's gate is the plan's, with the global route at the platform's 0.25
+       adjustment by default, and ``make signoff`` reports its misses. The stop test now sits
+       between registers (G2), and the A1 dry run at global route gives the credit change
+       +613.2 ps in run pass3a, against 87 ps lost on the loop in run pass1. The gate's setup
+       and hold floors are still missed (run pass3a: -14.6 and -7.4 ps). Open.
+     - runs pass1 and pass3a (``7_grt_gate.txt``, A1 dry run)
    * - F4
      - The order classes' gated head registers were clocked 93 ps early against a plain
        register.
      - medium
-     - Measured again (55 to 86 ps in run pass1, 64.8 ps on ``app_valid`` in base-trial); the
-       sub-trees are not yet balanced. Open.
-     - runs pass1 and base-trial (``runs/scripts/order_skew.tcl``)
+     - Measured again (55 to 86 ps in run pass1, 64.8 ps on ``app_valid`` in base-trial).
+       Run clock-7 ported run clock-3's balancing of each gate against its partner
+       registers to the stacked floorplan: the 20 worst paths into gated head registers went
+       from -104.2..-65.6 to -70.4..-61.6 ps of capture minus launch (derated), port skew
+       stayed within 30 ps (26.4 and 25.0 ps), but setup moved from +2.5 to +1.9 ps and shift
+       mode took 73 hold buffers. The pick loop's worst paths run between plain registers
+       (``head_valid`` to ``u_credit.count``, -72 ps), which the balancing does not move, so
+       it was not taken into the flow. Open.
+     - runs pass1, base-trial, clock-3 and clock-7 (``runs/scripts/order_skew.tcl``)
    * - F5
      - A central row of banks would leave a 33.6 um neck for the central units.
      - medium

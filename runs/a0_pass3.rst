@@ -1,0 +1,98 @@
+Run pass3: the dispatch ready paths, the clock-pin slew and the route of the stacked floorplan
+==============================================================================================
+
+Run list-west's global route was the first of this block with no overflow at the platform's
+0.25 adjustment, but its gate missed setup by 58.1 ps on ``dlp_disp_ready``. This record
+covers the fix of that path, the clock-pin slew of the tree, the global route of the fixed
+placement and its detailed route. Every run here is a clean clone of the named commit in its
+own folder under ``/var/cache``, with ``build/`` linked beside it, at 8 threads up to global
+routing.
+
+The dispatch ready paths
+------------------------
+
+The worst path of run list-west ran from the ``dlp_disp_ready`` pin at x 279 um through the
+advance gate, then 150 um west to an OR3 of the FIFO's read mux at x 133 um, and 115 um back
+east to the output register at x 248 um::
+
+   place7452/Y (BUFx10_ASAP7_75t_L)      37.6 1123.8   wire 76.3 ps to clone15474 at x 126.6
+   clone15474/Y (BUFx4_ASAP7_75t_SL)     74.5 1274.6
+   _081034_/Y (OR3x1_ASAP7_75t_R)        45.4 1360.0   read mux term, x 132.9
+   place6879/Y (BUFx5_ASAP7_75t_L)       42.5 1402.5   wire 42.3 ps to the register's OAI21
+   dlp_disp_data[28]$_DFFE_PP_/D                1472.3
+
+Synthesis merges the pop into the read mux, so the ready path is as long as the distance
+between the pins and the FIFO. The placer had spread the dlp FIFO's entries from x 109 to
+319 um (10th to 90th percentile), while its output registers sat under the pins. The other
+three FIFOs lay within about 50 um of their pins.
+
+Four ways were tried on run list-west's netlist, each from the same pin placement with the
+engine's ``disp_ready`` and ``disp_valid`` in the middle of its data pins. Slack is the worst
+from each ``E_disp_ready`` after detailed placement, with ideal clocks and placement
+parasitics, from ``runs/scripts/dispatch_ready.tcl`` with ``IDEAL`` set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup after placement
+     - ids, mal, dlp, app ready slack (ps)
+     - outcome
+   * - run list-west (pins at the end of the data span)
+     - -12.4 ps
+     - 98, 170, 60, 129
+     - baseline
+   * - fence-4: a region fence under each engine's pins
+     - -142.3 ps
+     - 62, 127, 121, 74
+     - each fence needed about 1,600 um2, because the placer takes 855 um2 of partial
+       blockages off every region (GPL-0301 at 224% on the first try), and the central
+       units were pushed apart (``u_order.second_done`` at -142 ps)
+   * - fence-dlp: a fence for dlp alone
+     - none
+     - none
+     - global placement diverged (GPL-0305)
+   * - none: pins moved, no fence
+     - -4.6 ps
+     - 81, 199, 48, 158
+     - the dlp FIFO still spread from x 109 to 319 um
+   * - pull: cells beyond 30 um of the pin span moved into it after global placement
+     - -3.2 ps
+     - 165, 199, 114, 156
+     - taken into the flow (commit 5207b44)
+
+The pull moves every register of the unit, and every cell that feeds a register of the
+unit other than the FIFO entries, traced back to registers and ports. A first version took
+the unit from the neighbour vote of the unit pictures, which gave dlp's advance gate to app
+(a tie broken by name) and moved it 100 um east; tracing from the registers fixed that.
+
+Run pass3a (commit 0b3de90, the earlier clock stage) took the pull through the global route:
+
+.. code-block:: text
+
+   gcells with overflow after the first global route at adjustment 0.25: 0
+   repair round 1: setup -108.9 ps at SS, hold -27.6 ps at FF
+   repair round 2: setup -16.4 ps at SS, hold -12.1 ps at FF
+   repair setup margin 20.0 ps (BVJR_GRT_SETUP_MARGIN), setup -14.6 ps at SS, hold -7.4 ps at FF
+   A1 a1_credit on spare groups 247 246: A0 setup 603.9 ps at SS, hold 85.3 ps at FF; A1 estimate setup 613.2 ps, hold 94.3 ps
+   A1 a1_dlp on spare groups 248: A0 setup 247.8 ps at SS, hold 40.4 ps at FF; A1 estimate setup 201.0 ps, hold 50.6 ps
+
+Every port group met setup at global route (``7_grt_ports.rpt``): the ready paths at
+45.8, 122.6, 21.8 and 43.6 ps for ids, mal, dlp and app. The worst setup moved to the
+slot array's completion reports (``done_valid[0]``, -14.6 ps) and the order classes' done
+bits, and the worst hold to scan paths from the app output registers into its FIFO entries
+(-7.4 ps). The gate missed on both by 9.6 and 7.4 ps.
+
+CI on commit 06d25a7 then failed the spare check: the ids and app pins stand on both sides of
+their store pair, so their cells were moved onto the stores, detailed placement pushed spare
+cells aside, and a point above the app pair lay 17.65 um from a complete group. Since commit
+0912d0d only the mal and dlp units move.
+
+What was noticed and left
+-------------------------
+
+- All four ``E_vrd_ready`` outputs come from one register, ``app_vrd_ready``, because
+  synthesis merges registers of equal function. The plan registers every port next to its
+  pin; this one is not. Its slack at global route is 136.6 to 245.2 ps, so it was left.
+- Run clock-7 (the balancing of run clock-3 ported to the present stage, on run list-west's
+  placement) was measured and not taken into the flow; see the design review record, finding F4.
