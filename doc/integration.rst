@@ -62,7 +62,10 @@ interface specification.
 On the north edge the engines follow the order intrusion, malware, data loss and
 application identity from west to east. Each engine's pins lie within its own quarter of
 the edge and at least 1 um clear of the x-span of every macro, so the chip's engine
-should face its quarter. The pins of run pass1 were spread at a pitch of 0.336 to 0.384 um.
+should face its quarter. Within an engine's pins the dispatch pins come first from the west,
+with ``E_disp_ready`` and ``E_disp_valid`` in the middle of ``E_disp_data``, and then the
+verdict pins, with ``E_vrd_ready`` and ``E_vrd_valid`` in the middle of ``E_vrd_data``.
+The pins of run pass1 were spread at a pitch of 0.336 to 0.384 um.
 The exact positions are those of the abstract LEF. Signals use M1 to M7 inside the block,
 so the chip can route over it on M8 and M9.
 
