@@ -88,6 +88,73 @@ their store pair, so their cells were moved onto the stores, detailed placement 
 cells aside, and a point above the app pair lay 17.65 um from a complete group. Since commit
 0912d0d only the mal and dlp units move.
 
+Clock-pin slew
+--------------
+
+Run clock-4 ran the clock stage of commit d8b70c5 alone on run list-west's placement at 4
+threads. Its tree left 75.3, 70.6 and 69.2 ps of clock-pin slew at SS, TT and FF against the
+SDC's 60 ps (``scripts/check_clock_slew.tcl`` on placement parasitics), with 4, 3 and 3 pins
+over. All were buffer inputs at the end of long wires, not the clock gates or the register
+pins (registers peaked at 44.7 ps, gate clock pins at 44.2 ps, macro clock pins at 35.7 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - driver
+     - wire
+     - slew at SS
+   * - ``clkbuf_3_7__f_clk/A``
+     - branch buffer ``clkbuf_2_3_0_clk``
+     - 75 um
+     - 75.3 ps
+   * - ``clkbuf_leaf_241_clk_regs/A`` and ``clkbuf_leaf_240_clk_regs/A``
+     - last-level buffer ``clkbuf_5_0__f_clk_regs``, across bank 0
+     - 53 um
+     - 70.9 and 70.1 ps
+   * - ``clock_repeater_0/A``
+     - the ``clk`` port with the SDC's BUFx4
+     - 59 um
+     - 64.9 ps
+
+The stage now hands a load more than 30 um from its buffer to a sibling buffer on the same
+net at most half as far, places root repeaters every 30 um instead of 40, and steps up one
+size any tree buffer or gate whose loads see more than 58 ps at SS with the platform's clock
+wire, which the check uses (commit 06d25a7). Runs clock-5 and clock-6 (the final script)
+gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run clock-4
+     - run clock-6
+   * - clock-pin slew at SS, TT, FF, both modes
+     - 75.3, 70.6, 69.2 ps
+     - 55.5, 49.3, 50.0 ps
+   * - pins over 60 ps at SS, TT, FF
+     - 4, 3, 3
+     - 0, 0, 0
+   * - port-register skew of ``clk`` at SS and FF (limit 30 ps)
+     - 27.2, 29.0 ps
+     - 27.4, 28.5 ps
+   * - mean insertion delay at SS and FF
+     - 496.7, 324.4 ps
+     - 525.9, 342.8 ps
+   * - setup at SS, hold at FF after the stage
+     - +2.5, -4.0 ps
+     - +2.5, -4.4 ps
+   * - hold buffers, func and shift
+     - 2,790 and 0
+     - 2,863 and 23
+
+Tried and dropped on the tree alone: rounding the repeater count up (35 repeaters, 71.6 ps
+of port skew at SS), sizing targets of 54 and 56 ps (port skew 30.6 to 34.6 ps, since each
+larger buffer loads the net above it), and fanout buffers moved to the middle of their loads
+and driver (96 ps). These are placement estimates; the routed figure comes from the
+sign-off run. The port skew keeps little margin (27.4 and 28.5 ps of 30), set by a register
+under ``clkbuf_5_16__f``, 56 um from its driver.
+
 What was noticed and left
 -------------------------
 
