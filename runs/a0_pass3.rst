@@ -155,6 +155,57 @@ and driver (96 ps). These are placement estimates; the routed figure comes from 
 sign-off run. The port skew keeps little margin (27.4 and 28.5 ps of 30), set by a register
 under ``clkbuf_5_16__f``, 56 um from its driver.
 
+Run pass3 through global routing
+--------------------------------
+
+Run pass3 is ``make signoff`` from a clean clone of commit 0912d0d in
+``/var/cache/bvjr-rec2/src``, with ``build/`` linked to ``/var/cache/bvjr-rec2/build``::
+
+   make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10
+
+Its stages up to global routing ran first as ``make bvjr-grt`` with ``BVJR_GATES=report``
+and the same thread counts, and ``make signoff`` went on from the saved global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run pass3a (commit 0b3de90)
+     - run pass3 (commit 0912d0d)
+   * - setup at SS, hold at FF after placement (ideal clocks)
+     - -2.4, -14.2 ps
+     - -4.7, -13.9 ps
+   * - after the clock tree and its repair
+     - +1.0, -2.7 ps, 2,739 hold buffers
+     - +1.7, -2.4 ps, 2,931 hold buffers
+   * - clock-pin slew at SS, TT, FF (placement estimate)
+     - not measured
+     - 54.7, 51.5, 52.1 ps, none over 60
+   * - port-register skew of ``clk`` at SS and FF (limit 30)
+     - not measured
+     - 38.5, 33.1 ps
+   * - first global route at 0.25
+     - no overflow
+     - no overflow
+   * - after the global-route repair and the shift-mode hold repair
+     - -14.6, -7.4 ps
+     - -34.2, -8.8 ps
+   * - A1 dry run, credit and data-loss changes, estimated in A1
+     - +613.2, +201.0 ps
+     - +612.7, +252.8 ps
+   * - stage times: placement, clock tree, global route
+     - 651 + 166 s, 719 s, 2,546 s
+     - 491 + 122 s, 744 s, 1,490 s
+
+Run pass3's gate missed setup on the dlp and ids dispatch ready paths, which run pass3a had
+met. The ports report gives the reason: ``dlp_disp_data[37]`` is clocked at 448.9 ps against a
+mean arrival of 525.2 ps, so 76 ps of the ready budget are lost to skew. The project's skew
+check fails on the same tree (``u_ingress.skid_data`` earliest at 500.7 ps, ``rel_data`` latest
+at 559.5 ps at SS, on the placement estimate). The worst hold paths are scan paths between
+entries of the ids FIFO (-8.8 ps). The route went on with the gate missed, since the marker
+count of the stacked floorplan is the first thing every later check needs; the port skew is
+the next fix in the clock stage.
+
 What was noticed and left
 -------------------------
 

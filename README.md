@@ -11,34 +11,34 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 ![routing layers M2 to M7 of run pass1 (clean clone of commit 240fec7): 14,660 routing violations after round 4 of detailed routing, not signed off](runs/layout_pass1.png)
 
 Nothing is signed off. The last sign-off is that of run pass1, one `make signoff` from a
-clean clone of commit 240fec7 (with commit feccfa5's fixes to the stages after routing picked
-before its ECO stage, see `runs/a0_pass1.rst`), on the staggered floorplan and the RTL before
-the credit change. Its verdict was SIGNOFF FAIL, and the routed database behind it has 16,381
-routing violations, so its timing and checks are those of a dirty layout. The table gives its
-figures, with the bench, coverage and mutants rerun on the present RTL (commit ec8a14c, bench
-of commit 42de302) and the static drop of a sign-off run of power and ir alone on the same
-database once the locked power entry was corrected.
+clean clone of commit 240fec7 on the staggered floorplan and the RTL before the credit change
+(`runs/a0_pass1.rst`). Its verdict was SIGNOFF FAIL on a routed database with 16,381 routing
+violations. Run pass3, `make signoff` from a clean clone of commit 0912d0d on the stacked
+floorplan, has reached detailed routing (`runs/a0_pass3.rst`); its figures below are from the
+clock tree and global route, which are estimates, and are named as such. The bench, coverage
+and mutants are those of the present RTL (commit ec8a14c, bench of commit 42de302).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass1: -91.2 ps on extracted parasitics, 292 endpoints, TNS -10.17 ns | open |
-| hold at FF | 8 ps uncertainty | run pass1: -1.4 ps, 13 endpoints, func and shift | open |
-| clock skew at port registers | within 30 ps of the mean (ASAP7) | run pass1: 25.8 ps at SS, 21.3 ps at FF (project's check, routed tree) | met |
-| clock slew | 60 ps (SDC) | run pass1: 79.2 ps at TT, 84.9 ps at SS, 10 pins over | open |
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass3 at global route: -34.2 ps (dlp dispatch ready, its output registers clocked 76 ps before the mean); run pass1 extracted: -91.2 ps | open |
+| hold at FF | 8 ps uncertainty | run pass3 at global route: -8.8 ps (scan paths in the ids FIFO); run pass1 extracted: -1.4 ps | open |
+| port budgets | the SDC's, against the mean clock arrival | run pass3 at global route: every group but the ids and dlp dispatch ready (-18.2 and -34.2 ps) | open |
+| clock skew at port registers | within 30 ps of the mean (ASAP7) | run pass3 after the clock tree: 38.5 ps at SS, 33.1 ps at FF (project's check, placement estimate); run pass1 routed: 25.8 and 21.3 ps | open |
+| clock slew | 60 ps (SDC), at every corner | run pass3 after the clock tree: 54.7 ps at SS, 51.5 ps at TT, 52.1 ps at FF, no pin over (placement estimate); run pass1 routed: 84.9 ps at SS | met at the tree, not routed |
 | slew | 0.32 ns | run pass1: 354 pins over at SS (worst 446 ps) | open |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
 | slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis of the present RTL | set |
-| utilization | 52% at the start, spares included | run pass2: 52.5% placed, 55% after global route | as planned |
+| utilization | 52% at the start, spares included | run pass3: 52.7% placed, 55% after global route | as planned |
 | die area | at most 29,830 um2 | stacked outline 371.952 x 80.190 um, 29,827 um2 | met |
-| SLVT share | at most 35% of cells | run pass1: 1.52% | met |
-| spares | at least 2% of cell area, every point within 15 um of a group | run pass2: 234 groups, 2.27%, but a point 16.0 um from a group above a north-edge store; the generator since gives about 250 groups (11.6 um on run list-west's global placement) | open until rerun |
+| SLVT share | at most 35% of cells | run pass3 placed: 0.44%; run pass1 final: 1.52% | met |
+| spares | at least 2% of cell area, every point within 15 um of a group | run pass3 placed: 250 groups, 2.42%, farthest point 11.6 um | met at placement |
 | power | none set | run pass1: 112.78 mW (sign-off) | reported |
 | static IR drop | at most 2% per rail | run pass1: 2.24% (VDD) and 2.32% (VSS) by sign-off; 1.51% and 1.59% by the flow's own analysis with the M5 straps at half pitch, which the flow now uses | open |
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% (present RTL) | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (present RTL) | met |
 | DRC, LVS, antennas | no class beyond a stock block's | run pass1: 1,014 DRC markers in 14 non-stock classes, 271 LVS shorts, no antenna rules in the kit | open |
-| routing | no violation | run pass1: 14,660 after round 4 (capped), 16,381 after the ECO round; run pass2: 48,570 after round 2, stopped | open |
+| routing | no violation | run pass3a (same placement flow): 48,913 markers after the first round; run pass1: 16,381 after its ECO round | open |
 
 ## Status
 
@@ -47,54 +47,45 @@ report, a review or a failing test, named in the commit. Commit ec8a14c changed 
 unit for finding G2 and the A1 rehearsal of run pass1.
 
 The flow at this commit places the stacked-column floorplan with the next-slot list at the
-west end of the order fence. Its placement and global route come from run list-west
-(`runs/a0_pass2.rst`); no run has yet routed it in detail.
+west end of the order fence, routes globally at the platform's 0.25 adjustment, and holds
+the mal and dlp dispatch units to their pins.
 
 Closed in this round of work:
-- The credit unit registers its stop test a cycle ahead for both outcomes of the pick, so the
-  pick loop keeps a 2:1 select and A1's stop-level change lies between registers. The unit
-  is proved equal to the previous one in A0 and in A1 (`make credit-proof`, with a bad case,
-  both in `make test`), and the bench gained the stop-test cases (credits lost in reset, exact
-  timing, the count filled to 255, every count below 8) and catches 15 of 15 bad copies of the
-  unit (`tb/credit_bad_copies.sh`). At global route the A1 credit change is estimated at
-  +583 ps of setup (run pass2's gate), where run pass1 lost 87 ps.
-- The stacked-column floorplan (specification, section Floorplan): mal and dlp store pairs on
-  the banks as two full-height columns, a fixed 281-row outline, the order fence, engine pins
-  by section, and the column crossing counts. The columns' M6 use fell from 82-95% to 64-72%.
-- Run pass2 took it through the clock tree, global route and three rounds of detailed routing,
-  and found the next cause: the next-slot list in the middle of the strip, where every
-  east-west wire crosses. Moved to the west end of the fence (run list-west), the global route
-  at the platform's 0.25 adjustment ends with no overflow, for the first time in this block.
-- Four spare groups beside the stop test and the release combine, and the global-route gate
-  with the A1 dry run and a 20 ps setup margin for repair.
-- The ECO stage: RSZ-0074 found (buffering moves need global routes that a routed database
-  does not hold) and avoided, unchanged nets keep their wires, and the routing runs the
-  marker-repair rounds with a stall stop; on a copy of run pass1's route it left 13,665
-  markers where the old stage left 16,381. The correlation of global-route and extracted setup
-  on run pass1 is 77 ps at the median of the worst 100 paths (`runs/scripts/grt_correlation.tcl`).
-- Power and IR run again with the corrected locked limits; the M5 straps at half pitch.
-- A clock-gate balancing trial (`runs/clock_trial.rst`), kept out of the flow, which found the
-  cause of the store 1 hold chains.
+- The dispatch ready paths. Synthesis merges each FIFO's pop into its read mux, so
+  `E_disp_ready` travels as far as the FIFO lies from its pins, and the placer had spread the
+  dlp FIFO over 210 um. The placement stage now moves the mal and dlp units into their pin
+  spans after global placement, and every valid and ready pin stands in the middle of its data
+  pins. In run pass3a every port group met setup at global route (ready paths +21.8 to
+  +122.6 ps, where run list-west had -58.1 ps). Region fences were tried first and dropped.
+- The global-route stage routes at 0.25 by default and reports every port group against its
+  budget (`7_grt_ports.rpt`).
+- Clock-pin slew at the tree: loads handed to nearer sibling buffers, root repeaters every
+  30 um and tree drivers sized for the checked wire, from 75.3 ps to 54.7 ps at SS.
+- Small fixes: one `centroid` procedure for the spare generator and the A1 script, the spare
+  log's group counts, and the mutant-survivor proof finding its mutant by file and change
+  instead of by number. A stray 37.8 MB database file at the root was removed.
 
 Open:
-- No routed A0 on the stacked floorplan, so no sign-off since run pass1. Run list-west's
-  first detailed-routing round left 44,653 markers (run pass2 94,509, run pass1 68,624), and
-  its gate misses setup by 58.1 ps on the dlp dispatch's ready fanout. Fixing that fanout and
-  routing the new list position to the end are the next step.
-- Setup at global route on the new floorplan, the repair margin that the extracted correlation
-  asks for (77 ps on run pass1), and the pick loop's clock skew (finding F4, 43 to 67 ps with
-  derates in run clock-3 against 20 ps aimed at).
-- Clock slew (about 100 ps on the placement estimate of both clock trees) and the port skew.
-- A1 on the present RTL: its script matches the new netlist and its dry run passes at global
-  route, but it has not been routed, proved by sign-off or compared in GDS, and the hand-off
-  views and release 1.0 wait for a signed-off A0.
+- No routed A0 on the stacked floorplan yet, so no sign-off since run pass1. Run pass3's
+  detailed route was started on its global route; its state and the routing of run pass3a
+  are in the run record.
+- Port-register skew (38.5 and 33.1 ps against 30 on run pass3's tree) and, through it, the
+  ids and dlp dispatch ready paths at global route (the dlp output registers are clocked
+  76 ps before the mean). The global-route gate misses setup (-34.2 ps) and hold (-8.8 ps).
+- Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
+  taken (design review record).
+- Setup after routing, the repair margin that the extracted correlation asks for (77 ps on
+  run pass1), slew, IR drop, DRC and LVS, all of which wait for the routed database.
+- A1 on the present RTL: its script matches the netlist and its dry run passes at global
+  route (credit change +612.7 ps, data-loss change +252.8 ps estimated in A1, run pass3), but
+  it has not been routed, proved by sign-off or compared in GDS, and the hand-off views and
+  release 1.0 wait for a signed-off A0.
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on a clean clone of commit 02192ec with an empty HOME in 16.9 minutes,
-while a detailed route ran beside it. On commit 204e6ff it had failed the spare check's reach
-target on the stacked placement, which commit 02192ec fixed. The commits after 02192ec change
-only documents. The proof of mutant survivor 24 runs as soon as the mutants end, beside
-placement, and the credit proofs run beside the bench.
+CI (`.ci/run`) passed on commit 0912d0d with an empty HOME, with the placement stages taken
+from run pass3's build folder (the same files at the same thread count, so the same
+databases). On commit 06d25a7 the full CI run had failed the spare check's reach target,
+which commit 0912d0d fixed.
 
 ## Layout of the repository
 
