@@ -207,6 +207,28 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - not counted
      - not read
      - ``a0_pass2.rst``
+   * - pass3a
+     - 320
+     - clean clone of 0b3de90: dispatch units of all four engines pulled to their pins, earlier clock stage; global route at 0.25 with repair, detailed routing stopped in round 1 for run pass3
+     - -14.6 (global route)
+     - -82.5
+     - -7.4 (global route)
+     - 0 at 0.25
+     - 48,913 after round 0
+     - 2,739 hold buffers at the tree
+     - 55% after global route
+     - ``a0_pass3.rst``
+   * - pass3
+     - 320
+     - clean clone of 0912d0d, ``make signoff``: mal and dlp dispatch units pulled, clock stage sized for slew; global route at 0.25 with repair, detailed routing started
+     - -34.2 (global route)
+     - -198.2
+     - -8.8 (global route)
+     - 0 at 0.25
+     - see ``a0_pass3.rst``
+     - 2,931 hold buffers at the tree
+     - 55% after global route
+     - ``a0_pass3.rst``
 
 Slack is on placement or global-route parasitics except in run pass1, whose figures come from
 sign-off on extracted parasitics. Run pass1 is the only run that finished detailed routing

@@ -38,7 +38,7 @@ and mutants are those of the present RTL (commit ec8a14c, bench of commit 42de30
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% (present RTL) | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (present RTL) | met |
 | DRC, LVS, antennas | no class beyond a stock block's | run pass1: 1,014 DRC markers in 14 non-stock classes, 271 LVS shorts, no antenna rules in the kit | open |
-| routing | no violation | run pass3a (same placement flow): 48,913 markers after the first round; run pass1: 16,381 after its ECO round | open |
+| routing | no violation | run pass3a (commit 0b3de90): 48,913 markers after the first round, then stopped for run pass3; run pass1: 16,381 after its ECO round | open |
 
 ## Status
 
