@@ -368,8 +368,305 @@ foreach round {1 2} {
     incr sized
   }
 }
-set_wire_rc -clock -layer M5
 puts "sized up $sized clock drivers"
+
+# Late branches of the register tree
+# In run pass3's clock tree, port registers of clk arrived up to 38.5 ps after the mean of all
+# registers at SS (limit 30). They sat under a leaf buffer loaded by one register 74 um away,
+# or under last-level buffers 40 to 50 um from their drivers with 50 to 54 ps edges at their
+# loads, often with an earlier buffer of the same depth within reach. We hand far registers to
+# nearer leaf buffers first. Then, for four rounds at most, a leaf buffer whose registers
+# arrive more than $clock_skew_target ps after the mean at SS moves to the earliest buffer of
+# its parent's depth within reach. Where there is none, the longer of the two hops above it
+# is halved, by a new buffer on the net above or, if its driver drives nothing else, by
+# moving that driver. Every register keeps its number of stages. A change that gains less
+# than 2 ps at the leaf, or takes loads past $clock_slew_target ps, is undone. Timing uses the
+# platform's clock wire, as the skew check does. Registers under clock gates are left alone.
+proc register_tree {} {
+  global block
+  set depth [dict create]
+  set parent [dict create]
+  set registers [dict create]
+  set nets [list [list [[$block findBTerm clk] getNet] "" 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net driver level
+    set nets [lrange $nets 1 end]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && $driver ne ""} {
+        dict lappend registers $driver $iterm
+        continue
+      }
+      if {![string match BUF* $master] || [string match clkbuf_macro_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      dict set depth $inst [expr {$level + 1}]
+      dict set parent $inst $driver
+      lappend nets [list $output $inst [expr {$level + 1}]]
+    }
+  }
+  list $depth $parent $registers
+}
+
+proc output_arrival {inst} {
+  get_property [get_pins "[$inst getName]/Y"] arrival_max_rise
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc mean_arrival {arrivals} {
+  expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}
+}
+
+proc leaf_arrival {registers arrivals} {
+  set latest 0.0
+  foreach iterm $registers {
+    if {[dict exists $arrivals $iterm]} { set latest [expr {max($latest, [dict get $arrivals $iterm])}] }
+  }
+  return $latest
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc branch_buffer {inst} {
+  foreach iterm [clock_loads [[$inst findITerm Y] getNet]] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+proc distance {a b} {
+  lassign [pin_location $a] x0 y0
+  lassign [pin_location $b] x1 y1
+  expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+# Far registers
+# A register more than 20 um from its leaf buffer moves to the nearest one at most half as
+# far. With the fanout reach of 30 um, run clock-8 on run pass3's placement left
+# app_disp_data[63], 25.5 um from its leaf buffer, at 25.0 ps after the mean at SS.
+set register_reach 20
+lassign [register_tree] depth parent registers
+set far_registers 0
+dict for {leaf loads} $registers {
+  if {[llength $loads] < 2} continue
+  set output [$leaf findITerm Y]
+  foreach load $loads {
+    set far [distance $output $load]
+    if {$far <= $register_reach * $dbu} continue
+    set best ""
+    set best_distance $far
+    dict for {other others} $registers {
+      if {$other eq $leaf || [llength $others] < 2 || [dict get $depth $other] != [dict get $depth $leaf]} continue
+      set near [distance [$other findITerm Y] $load]
+      if {$near < $best_distance} {
+        set best $other
+        set best_distance $near
+      }
+    }
+    if {$best eq "" || 2 * $best_distance > $far} continue
+    $load disconnect
+    $load connect [[$best findITerm Y] getNet]
+    puts [format "%s: %.1f um from %s, now under %s at %.1f um" [[$load getInst] getName] [expr {$far / double($dbu)}] \
+      [$leaf getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    incr far_registers
+  }
+}
+puts "handed $far_registers far registers to nearer leaf buffers"
+
+# Late leaf buffers
+# A candidate parent is ranked by its output arrival plus 0.5 ps for each um to the leaf.
+set clock_skew_target 22
+set clock_wire_delay 0.5
+set split_master [[ord::get_db] findMaster $clock_buffer]
+set split_names 0
+set moved_leaves 0
+set split_hops 0
+set moved_drivers 0
+set tried {}
+foreach round {1 2 3 4} {
+  estimate_parasitics -placement
+  lassign [register_tree] depth parent registers
+  set arrivals [register_arrivals]
+  set mean [mean_arrival $arrivals]
+  set late_leaves {}
+  dict for {leaf loads} $registers {
+    set late [expr {[leaf_arrival $loads $arrivals] - $mean}]
+    if {$late > $clock_skew_target && [dict get $parent $leaf] ne ""} { lappend late_leaves [list $leaf $late] }
+  }
+  set late_leaves [lsort -real -decreasing -index 1 $late_leaves]
+  set changes {}
+  set taken {}
+  set stranded {}
+
+  # An earlier parent within reach, two new loads each at most
+  foreach entry $late_leaves {
+    lassign $entry leaf late
+    set old_parent [dict get $parent $leaf]
+    set input [$leaf findITerm A]
+    set best ""
+    set best_cost [expr {[output_arrival $old_parent] + $clock_wire_delay * [distance [$old_parent findITerm Y] $input] / $dbu}]
+    dict for {other level} $depth {
+      if {$other eq $old_parent || $level != [dict get $depth $old_parent] || [dict exists $registers $other]} continue
+      if {([dict exists $taken $other] && [dict get $taken $other] >= 2) || [dict exists $tried "$leaf $other"]} continue
+      set near [distance [$other findITerm Y] $input]
+      if {$near > $reach || ![branch_buffer $other]} continue
+      set cost [expr {[output_arrival $other] + $clock_wire_delay * $near / $dbu}]
+      if {$cost < $best_cost - 5.0} {
+        set best $other
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      lappend stranded $entry
+      continue
+    }
+    dict incr taken $best
+    dict set tried "$leaf $best" 1
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    lappend changes [list move $leaf $late $leaf $old_parent $best]
+  }
+
+  # Otherwise the longer hop of the two above the leaf halved
+  foreach entry $stranded {
+    lassign $entry leaf late
+    set child $leaf
+    set longest 0
+    set branch ""
+    foreach hop {1 2} {
+      set above [dict get $parent $child]
+      if {$above eq "" || [dict get $parent $above] eq ""} break
+      set length [distance [$above findITerm Y] [$child findITerm A]]
+      if {$length > $longest} {
+        set longest $length
+        set branch $child
+      }
+      set child $above
+    }
+    if {$branch eq "" || $longest <= $reach || [dict exists $tried "split $branch"]} continue
+    set above [dict get $parent $branch]
+    set feeder [dict get $parent $above]
+    if {[dict exists $taken $branch] || [dict exists $taken $above] || [dict exists $taken $feeder]} continue
+    foreach inst [list $branch $above $feeder] { dict set taken $inst 2 }
+    dict set tried "split $branch" 1
+    lassign [pin_location [$feeder findITerm Y]] x0 y0
+    lassign [pin_location [$branch findITerm A]] x1 y1
+    lassign [off_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
+    if {[llength [clock_loads [[$above findITerm Y] getNet]]] == 1} {
+      set master [$above getMaster]
+      set old_location [$above getLocation]
+      $above setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      lappend changes [list place $leaf $late $branch $above $old_location]
+      continue
+    }
+    set driver [odb::dbInst_create $block $split_master clkbuf_split_$split_names]
+    set driver_net [odb::dbNet_create $block clknet_split_$split_names]
+    incr split_names
+    $driver_net setSigType CLOCK
+    [$driver findITerm A] connect [[$feeder findITerm Y] getNet]
+    [$driver findITerm Y] connect $driver_net
+    $driver setLocation [expr {$x - [$split_master getWidth] / 2}] [expr {$y - [$split_master getHeight] / 2}]
+    $driver setPlacementStatus PLACED
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $driver_net
+    lappend changes [list split $leaf $late $branch $above $driver]
+  }
+  if {![llength $changes]} break
+
+  # Changes kept or undone
+  estimate_parasitics -placement
+  set after [register_arrivals]
+  set undone 0
+  foreach change $changes {
+    lassign $change kind leaf late branch old_parent new
+    set now [expr {[leaf_arrival [dict get $registers $leaf] $after] - $mean}]
+    set above_slew [load_slew [dict get $parent $old_parent]]
+    switch $kind {
+      move { set slew [load_slew $new] }
+      split { set slew [expr {max([load_slew $new], $above_slew)}] }
+      place { set slew [expr {max([load_slew $old_parent], $above_slew)}] }
+    }
+    if {$now <= $late - 2.0 && $slew <= $clock_slew_target} {
+      switch $kind {
+        move {
+          set action "moved from [$old_parent getName] to [$new getName]"
+          incr moved_leaves
+        }
+        split {
+          set action "driven by [$new getName] instead of [$old_parent getName]"
+          incr split_hops
+        }
+        place {
+          set action "[$old_parent getName] moved halfway to it"
+          incr moved_drivers
+        }
+      }
+      puts [format "%s: %s, %s from %+.1f to %+.1f ps at SS, %.1f ps at the changed loads" [$branch getName] $action \
+        [$leaf getName] $late $now $slew]
+      continue
+    }
+    if {$kind eq "place"} {
+      $old_parent setLocation {*}$new
+    } else {
+      [$branch findITerm A] disconnect
+      [$branch findITerm A] connect [[$old_parent findITerm Y] getNet]
+    }
+    if {$kind eq "split"} {
+      set driver_net [[$new findITerm Y] getNet]
+      odb::dbInst_destroy $new
+      odb::dbNet_destroy $driver_net
+    }
+    puts [format "%s: %s undone, %s at %+.1f ps at SS and %.1f ps at the changed loads" [$branch getName] $kind \
+      [$leaf getName] $now $slew]
+    incr undone
+  }
+  if {$undone == [llength $changes]} break
+}
+
+# Registers still off the mean
+estimate_parasitics -placement
+lassign [register_tree] depth parent registers
+set arrivals [register_arrivals]
+set mean [mean_arrival $arrivals]
+set misses {}
+set tree_registers {}
+dict for {leaf loads} $registers {
+  foreach iterm $loads {
+    if {![dict exists $arrivals $iterm]} continue
+    dict set tree_registers $iterm 1
+    set offset [expr {[dict get $arrivals $iterm] - $mean}]
+    if {abs($offset) > $clock_skew_target} { lappend misses [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $offset] }
+  }
+}
+set gated 0
+dict for {iterm arrival} $arrivals {
+  if {![dict exists $tree_registers $iterm] && abs($arrival - $mean) > $clock_skew_target} { incr gated }
+}
+puts [format "moved %d leaf buffers and %d drivers, split %d hops; clk registers from %.1f to %.1f ps at SS, mean %.1f ps" \
+  $moved_leaves $moved_drivers $split_hops [tcl::mathfunc::min {*}[dict values $arrivals]] \
+  [tcl::mathfunc::max {*}[dict values $arrivals]] $mean]
+if {[llength $misses]} {
+  set misses [lsort -real -decreasing -index 1 $misses]
+  puts [format "MISS clock skew: %d registers of the register tree still more than %.0f ps from the mean at SS, from %s at %+.1f ps to %s at %+.1f ps" \
+    [llength $misses] $clock_skew_target {*}[lindex $misses 0] {*}[lindex $misses end]]
+}
+puts [format "%d registers under clock gates or on macro pins more than %.0f ps from the mean at SS, not balanced here" \
+  $gated $clock_skew_target]
+set_wire_rc -clock -layer M5
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
