@@ -206,6 +206,51 @@ entries of the ids FIFO (-8.8 ps). The route went on with the gate missed, since
 count of the stacked floorplan is the first thing every later check needs; the port skew is
 the next fix in the clock stage.
 
+Port-register skew
+------------------
+
+Run pass3's tree put the ``rel_data`` registers 33 ps after the mean of all registers at SS
+and the ``u_ingress.skid_data`` registers 26 ps before it. Every ungated register of ``clk``
+sits 14 stages from the port, so no branch had a stage too many; the late and early
+branches part only in their last two or three hops. The late ones were a leaf buffer loaded
+by one register 74 um away (144 um of leaf wire, a 54.5 ps edge just under the sizing
+target) and last-level buffers 40 to 51 um from their drivers in the east half, with an
+earlier buffer of the same depth often within 10 um.
+
+The clock stage now hands far registers to nearer leaf buffers and moves late leaves to an
+earlier buffer of their parent's depth, or halves their longer hop, undoing any change that
+gains under 2 ps or breaks the slew target (commit 1913546). Runs clock-8 and clock-9 ran the
+stage on run pass3's placement at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run pass3's tree
+     - run clock-9
+   * - port-register skew of ``clk`` at SS and FF (limit 30)
+     - 38.5, 33.1 ps
+     - 23.8, 23.8 ps
+   * - strip skew at SS and FF
+     - 2.7, 4.0 ps
+     - 1.9, 4.4 ps
+   * - clock-pin slew at SS, TT, FF
+     - 54.7, 51.5, 52.1 ps
+     - the same
+   * - setup at SS after the stage
+     - +1.7 ps
+     - -0.7 ps
+   * - changes
+     - 
+     - 47 registers handed, 19 leaves moved, 4 hops split, 1 driver moved
+
+These are placement estimates. At global route, run pass3 had the dlp output registers
+76 ps before the mean, against about 25 ps on its placement estimate, so the global-route
+and routed figures of the new stage decide it. The stage still prints 101 registers of the
+register tree more than 22 ps from the mean (not only port registers), and the 285 registers
+under clock gates or on macro pins are not balanced by this step. Run pass4 takes the new
+stage from run pass3's placement.
+
 What was noticed and left
 -------------------------
 
