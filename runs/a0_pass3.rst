@@ -206,6 +206,47 @@ entries of the ids FIFO (-8.8 ps). The route went on with the gate missed, since
 count of the stacked floorplan is the first thing every later check needs; the port skew is
 the next fix in the clock stage.
 
+Detailed routing
+----------------
+
+Run pass3 ran the router's own schedule at 10 threads from its saved global route, beside the
+clock stage of run pass4 for its last rounds. It ended with no marker after round 9, in 73
+minutes, the first clean detailed route of this block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - run pass1 (staggered)
+     - run pass2 (list in the middle)
+     - run pass3
+   * - 0
+     - 68,624
+     - 94,509
+     - 49,280
+   * - 1
+     - 30,620
+     - 51,736
+     - 13,979
+   * - 2
+     - 28,623
+     - 48,570
+     - 11,974
+   * - 3
+     - 16,446
+     - stopped
+     - 1,186
+   * - 4 to 9
+     - capped at 4 (14,660)
+     - 
+     - 262, 95, 33, 14, 14, 0
+
+In rounds 1 and 2 the densest 20 x 10 um bins lay at x 260 to 280 um, where the dlp dispatch
+unit was moved (about 500 markers a bin), and at x 180 to 220 um in the central units. From
+round 3 the central bins held most of what was left (x 180 to 200 um, y 20 to 40 um), and
+round 9 had none (``runs/scripts/marker_summary.py`` on ``8_route_drc.rpt-N.rpt``). The
+route has 943,948 vias and peaked at 15.0 GB.
+
 Port-register skew
 ------------------
 
