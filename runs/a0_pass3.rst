@@ -247,6 +247,21 @@ round 3 the central bins held most of what was left (x 180 to 200 um, y 20 to 40
 round 9 had none (``runs/scripts/marker_summary.py`` on ``8_route_drc.rpt-N.rpt``). The
 route has 943,948 vias and peaked at 15.0 GB.
 
+Global route against extraction
+-------------------------------
+
+``runs/scripts/grt_correlation.tcl`` timed the worst 100 extracted endpoints of run pass3's
+routed database (``8_route.odb`` with the ECO stage's ``8_eco_before.spef``) against the same
+endpoints on its global route (``7_grt.odb``), at 2 threads::
+
+   worst setup slack: -15.47 ps on global routes, -51.33 ps extracted
+   difference (global route less extracted) over 100 endpoints: median 18.09 ps, 90th percentile 42.12 ps, mean 24.01 ps, least 1.80 ps, most 79.57 ps
+
+The median is 18.1 ps, against 77.1 ps on run pass1's dirty route, and under the 30 ps above
+which the layer parasitics of the estimates would be calibrated first. The global-route
+repair keeps its 20 ps margin, about the median; the 90th percentile (42.1 ps) is left to
+the ECO stage.
+
 Port-register skew
 ------------------
 
