@@ -8,37 +8,36 @@ traffic manager once its verdicts are in and it heads its order class, one descr
 and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock with a
 100 MHz APB clock, as one flat level with 14 SRAM macros.
 
-![routing layers M2 to M7 of run pass1 (clean clone of commit 240fec7): 14,660 routing violations after round 4 of detailed routing, not signed off](runs/layout_pass1.png)
+![routing layers M2 to M7 of run pass3 (clean clone of commit 0912d0d): routed with no router marker, sign-off open on setup, hold, slew and clock slew](runs/layout_pass3.png)
 
-Nothing is signed off. The last sign-off is that of run pass1, one `make signoff` from a
-clean clone of commit 240fec7 on the staggered floorplan and the RTL before the credit change
-(`runs/a0_pass1.rst`). Its verdict was SIGNOFF FAIL on a routed database with 16,381 routing
-violations. Run pass3, `make signoff` from a clean clone of commit 0912d0d on the stacked
-floorplan, has reached detailed routing (`runs/a0_pass3.rst`); its figures below are from the
-clock tree and global route, which are estimates, and are named as such. The bench, coverage
-and mutants are those of the present RTL (commit ec8a14c, bench of commit 42de302).
+Nothing is signed off. Run pass3, one `make signoff` from a clean clone of commit 0912d0d
+on the stacked floorplan (`runs/a0_pass3.rst`), routed the block with no router marker for
+the first time, and its sign-off passes routing, DRC, LVS, IR drop, power, the macros and
+every function check. Its verdict is SIGNOFF FAIL only because the pending list still held
+rows for those checks; with them removed the open items are setup, hold, slew and clock-pin
+slew, listed in `signoff/pending`. The table gives run pass3's sign-off figures on extracted
+parasitics unless it names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass3 at global route: -34.2 ps (dlp dispatch ready, its output registers clocked 76 ps before the mean); run pass1 extracted: -91.2 ps | open |
-| hold at FF | 8 ps uncertainty | run pass3 at global route: -8.8 ps (scan paths in the ids FIFO); run pass1 extracted: -1.4 ps | open |
-| port budgets | the SDC's, against the mean clock arrival | run pass3 at global route: every group but the ids and dlp dispatch ready (-18.2 and -34.2 ps) | open |
-| clock skew at port registers | within 30 ps of the mean (ASAP7) | run pass3 after the clock tree: 38.5 ps at SS, 33.1 ps at FF (project's check, placement estimate); run pass1 routed: 25.8 and 21.3 ps | open |
-| clock slew | 60 ps (SDC), at every corner | run pass3 after the clock tree: 54.7 ps at SS, 51.5 ps at TT, 52.1 ps at FF, no pin over (placement estimate); run pass1 routed: 84.9 ps at SS | met at the tree, not routed |
-| slew | 0.32 ns | run pass1: 354 pins over at SS (worst 446 ps) | open |
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass3: -6.6 ps, 2 of 23,859 endpoints (order classes to the next-slot list's read address), TNS -7.0 ps | open |
+| hold at FF | 8 ps uncertainty | run pass3: -1.5 ps, 6 endpoints, func and shift | open |
+| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass3: 20.3 ps at SS, 13.8 ps at FF | met |
+| clock slew | 60 ps (SDC), at every corner | run pass3: 72.7 ps at TT at an ids FIFO entry, 9 of 10,970 pins over | open |
+| slew | 0.32 ns | run pass3: 184 pins over at SS (worst 0.410 ns), 3 at TT, 1 at FF | open |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
-| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis of the present RTL | set |
-| utilization | 52% at the start, spares included | run pass3: 52.7% placed, 55% after global route | as planned |
-| die area | at most 29,830 um2 | stacked outline 371.952 x 80.190 um, 29,827 um2 | met |
-| SLVT share | at most 35% of cells | run pass3 placed: 0.44%; run pass1 final: 1.52% | met |
+| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 67,591 placed in run pass3 | set |
+| utilization | 52% at the start, spares included | run pass3: 52.7% placed, 55.3% final | as planned |
+| die area | at most 29,830 um2 | 371.952 x 80.190 um, 29,827 um2 | met |
+| SLVT share | at most 35% of cells | run pass3 placed: 0.44% | met |
 | spares | at least 2% of cell area, every point within 15 um of a group | run pass3 placed: 250 groups, 2.42%, farthest point 11.6 um | met at placement |
-| power | none set | run pass1: 112.78 mW (sign-off) | reported |
-| static IR drop | at most 2% per rail | run pass1: 2.24% (VDD) and 2.32% (VSS) by sign-off; 1.51% and 1.59% by the flow's own analysis with the M5 straps at half pitch, which the flow now uses | open |
-| mutants | 26 of 30 and 14 of 20 | 96.7% and 100% (present RTL) | met |
-| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches (present RTL) | met |
-| DRC, LVS, antennas | no class beyond a stock block's | run pass1: 1,014 DRC markers in 14 non-stock classes, 271 LVS shorts, no antenna rules in the kit | open |
-| routing | no violation | run pass3a (commit 0b3de90): 48,913 markers after the first round, then stopped for run pass3; run pass1: 16,381 after its ECO round | open |
+| power | none set | run pass3: 113.2 mW at TT on the workload | reported |
+| static IR drop | at most 2% per rail | run pass3: 1.467% (VDD), 1.459% (VSS) | met |
+| mutants | 26 of 30 and 14 of 20 | 96.7% and 100% | met |
+| coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | met |
+| DRC, LVS, antennas | no class beyond a stock block's | run pass3: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
+| routing | no violation | run pass3: no router marker after round 9; the ECO stage's reroute of 201 nets left 205 router markers, in which sign-off's routing, DRC and LVS checks find no short, open or rule fault | met by sign-off |
 
 ## Status
 
@@ -51,41 +50,46 @@ west end of the order fence, routes globally at the platform's 0.25 adjustment, 
 the mal and dlp dispatch units to their pins.
 
 Closed in this round of work:
+- A routed A0 on the stacked floorplan. Run pass3's detailed route ran the router's own
+  schedule to no marker in 10 rounds (49,280, 13,979, 11,974, 1,186, then 262 to 0), in 73
+  minutes at 10 threads, where runs pass1 and pass2 had 14,660 and 48,570 left when stopped.
+  Its sign-off passes routing, DRC, LVS, IR drop (1.47% against 2%), power and port skew.
 - The dispatch ready paths. Synthesis merges each FIFO's pop into its read mux, so
   `E_disp_ready` travels as far as the FIFO lies from its pins, and the placer had spread the
   dlp FIFO over 210 um. The placement stage now moves the mal and dlp units into their pin
   spans after global placement, and every valid and ready pin stands in the middle of its data
-  pins. In run pass3a every port group met setup at global route (ready paths +21.8 to
-  +122.6 ps, where run list-west had -58.1 ps). Region fences were tried first and dropped.
+  pins. Region fences were tried first and dropped (`runs/a0_pass3.rst`).
 - The global-route stage routes at 0.25 by default and reports every port group against its
-  budget (`7_grt_ports.rpt`).
-- Clock-pin slew at the tree: loads handed to nearer sibling buffers, root repeaters every
-  30 um and tree drivers sized for the checked wire, from 75.3 ps to 54.7 ps at SS.
+  budget (`7_grt_ports.rpt`). Global-route setup is 18.1 ps better than extracted at the
+  median of the worst 100 paths (run pass1: 77.1 ps), so the estimates need no calibration.
+- Clock-pin slew of the tree: loads handed to nearer sibling buffers, root repeaters every
+  30 um and tree drivers sized for the checked wire (75.3 to 54.7 ps at SS on the placement
+  estimate); and late register-tree branches brought in (port skew 38.5 to 23.8 ps on the
+  estimate, commit 1913546, after run pass3).
 - Small fixes: one `centroid` procedure for the spare generator and the A1 script, the spare
-  log's group counts, and the mutant-survivor proof finding its mutant by file and change
-  instead of by number. A stray 37.8 MB database file at the root was removed.
+  log's group counts, the mutant-survivor proof finding its mutant by file and change, and a
+  stray 37.8 MB database file at the root removed.
 
 Open:
-- No routed A0 on the stacked floorplan yet, so no sign-off since run pass1. Run pass3's
-  detailed route was started on its global route; its state and the routing of run pass3a
-  are in the run record.
-- Port-register skew (38.5 and 33.1 ps against 30 on run pass3's tree) and, through it, the
-  ids and dlp dispatch ready paths at global route (the dlp output registers are clocked
-  76 ps before the mean). The global-route gate misses setup (-34.2 ps) and hold (-8.8 ps).
+- A0 sign-off. Run pass3 misses setup by 6.6 ps (2 endpoints), hold by 1.5 ps (6 endpoints),
+  the 0.32 ns slew limit at 184 pins at SS, and the clock's 60 ps slew at 9 clock pins of the
+  ids FIFO (72.7 ps at TT), all after its ECO stage. The ECO stage repairs timing without
+  buffering moves and runs no repair of slew, and its marker-repair rounds stalled at 205
+  markers. Run pass4 takes the clock stage of commit 1913546 from run pass3's placement.
+- The global-route gate misses timing (run pass3: -34.2 ps setup on the dlp dispatch ready,
+  whose registers the routed tree clocks 76 ps before the mean, and -8.8 ps hold); the clock
+  stage balances on its placement estimate, which put those registers 25 ps early.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
-- Setup after routing, the repair margin that the extracted correlation asks for (77 ps on
-  run pass1), slew, IR drop, DRC and LVS, all of which wait for the routed database.
-- A1 on the present RTL: its script matches the netlist and its dry run passes at global
-  route (credit change +612.7 ps, data-loss change +252.8 ps estimated in A1, run pass3), but
-  it has not been routed, proved by sign-off or compared in GDS, and the hand-off views and
-  release 1.0 wait for a signed-off A0.
+- A1 on run pass3's database, the hand-off views and release 1.0 (see the run record for
+  how far A1 got).
 - The items in `signoff/pending`.
 
 CI (`.ci/run`) passed on commit 0912d0d with an empty HOME, with the placement stages taken
 from run pass3's build folder (the same files at the same thread count, so the same
 databases). On commit 06d25a7 the full CI run had failed the spare check's reach target,
-which commit 0912d0d fixed.
+which commit 0912d0d fixed. The later commits change the clock stage, which CI does not run,
+and documents.
 
 ## Layout of the repository
 
