@@ -262,6 +262,62 @@ which the layer parasitics of the estimates would be calibrated first. The globa
 repair keeps its 20 ps margin, about the median; the 90th percentile (42.1 ps) is left to
 the ECO stage.
 
+ECO stage and sign-off
+----------------------
+
+The ECO stage extracted the routed database (setup -51.3 ps, hold -9.8 ps) and repaired it
+without buffering moves (18 cells resized, 48 hold buffers, +0.4 ps estimated). It rerouted
+the 201 nets whose pins changed in 37 minutes. One attempt stopped on DRT-1231 at
+``u_alloc.free_map[172]/SE``; the stage removed that net's wires and routed again. Its
+marker-repair rounds left 575, 365, 221 and then 205 markers three times, and the stall stop
+ended them. Extracted again, the database stood at -6.6 ps of setup and -1.0 ps of hold.
+
+``make signoff --record`` then gave::
+
+   SIGNOFF FAIL bizerte_vjr (not signed off): 19 passed; failed: macros, routing, ir, drc, lvs; open: slack, clocks, electrical
+
+Each failed check failed on one item only: a pending row under which nothing fails any more.
+Routing finds no short, open or rule fault, so the 205 router markers left by the ECO are not
+faults that sign-off sees. DRC finds no marker in a class that a stock block lacks (54,173
+stock markers), LVS no short or open, IR drop is 1.467% on VDD and 1.459% on VSS against
+2%, and the macros have no overlap. Those rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run pass1
+     - run pass3
+   * - setup at SS
+     - -91.2 ps, 292 endpoints
+     - -6.6 ps, 2 endpoints (``u_order.head_done[58]`` to the next-slot list's read address)
+   * - hold at FF
+     - -1.4 ps, 13 endpoints
+     - -1.5 ps, 6 endpoints (``u_vrd_mal.pin_payload[28]`` to a scan input)
+   * - slew over 0.32 ns at SS, TT, FF
+     - 354, 71, 65 pins
+     - 184, 3, 1 pins (worst 0.410 ns at an order-class gate's enable)
+   * - clock-pin slew at TT (60 ps)
+     - 79.2 ps, 10 pins
+     - 72.7 ps, 9 pins, all under one ids FIFO entry's gate
+   * - port-register skew at SS and FF (sign-off)
+     - passed
+     - 20.3, 13.8 ps
+   * - routing, DRC, LVS
+     - 5,088 shorts, 1,014 non-stock DRC markers, 271 LVS shorts
+     - none
+   * - static IR drop, VDD and VSS
+     - 2.24%, 2.32%
+     - 1.467%, 1.459%
+   * - power at TT on the workload
+     - 112.78 mW
+     - 113.2 mW
+
+The project's own checks on the final database: spares 2.25% of the cell area with every
+point within 13.67 um of a complete group, SLVT 0.97% of cells, port skew 24.2 ps (SS) and
+14.0 ps (FF), and the clock-slew check failing at 76.4 ps at SS on the same ten registers of
+the ids FIFO, which is not held to its pins and spreads round its store pair.
+
 Port-register skew
 ------------------
 
