@@ -155,20 +155,66 @@ if {[info exists ::env(BVJR_ECO_REPAIR_TNS)] && $::env(BVJR_ECO_REPAIR_TNS) ne "
 # pass1: net _001786_, one of three loads found). The moves kept build no such tree. Hold
 # buffers go on load pins and need none either.
 set setup_moves vt_swap,sizeup,swap,clone
+# Run pass3's repair reached +0.4 ps of setup, and the reroute of its 201 nets then lost
+# 7 ps, so repair aims above zero by margins that cover such a loss.
+set eco_setup_margin 10.0
+set eco_hold_margin 4.0
 global_route -start_incremental
-if {$setup < 0} {
-  repair_timing -setup -sequence $setup_moves -repair_tns $repair_tns \
+if {$setup < $eco_setup_margin} {
+  repair_timing -setup -sequence $setup_moves -repair_tns $repair_tns -setup_margin $eco_setup_margin \
     -max_utilization [expr {$max_repair_utilization * 100}]
 }
-if {[worst_slack -min -scene ff] < 0} {
-  repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
+
+# Slew
+# Run pass3 left 184 pins over the 0.32 ns slew limit at SS after routing. repair_design
+# stops here with RSZ-0074 as the buffering moves of repair_timing do (net12203 of run
+# pass3, one of three loads found on its global route), so it is not run on the routed
+# database and those pins stay open.
+
+# Clock drivers for slew
+# A routed clock net can load its driver more than the estimate of the clock stage did (run
+# pass3: 72.7 ps at TT at an ids FIFO entry, 9 clock pins over the SDC's 60 ps). A buffer or
+# gate of the tree whose loads see more than $clock_slew_target ps at SS steps up one size.
+set clock_steps {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10
+  BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
+set clock_sized 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  if {![regexp {^([A-Z]+x[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size flavour]} continue
+  if {![dict exists $clock_steps $size]} continue
+  set worst 0.0
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    if {$pin in {"" NULL}} { error "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= $clock_slew_target} continue
+  set master "[dict get $clock_steps $size]$flavour"
+  puts [format "%s: %.1f ps at its loads, now %s" [$inst getName] $worst $master]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  incr clock_sized
+}
+puts "sized up $clock_sized clock drivers"
+
+if {[worst_slack -min -scene ff] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {$max_repair_utilization * 100}]
 }
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
-if {[worst_slack -min -scene ff] < 0} {
-  repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
+if {[worst_slack -min -scene ff] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization [expr {$max_repair_utilization * 100}]
 }
 read_sdc $func_sdc
+
+# Hold buffers took back some setup on a copy of run pass3 (-3.3 ps after them), so setup
+# is repaired once more with the same moves.
+if {[worst_slack -max -scene ss] < 0} {
+  repair_timing -setup -sequence $setup_moves -repair_tns $repair_tns -setup_margin $eco_setup_margin \
+    -max_utilization [expr {$max_repair_utilization * 100}]
+}
+puts [format "after repair: setup %.1f ps at SS, hold %.1f ps at FF" [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
 
 # Legalisation
 # Cells that repair left alone are locked, so that only new and resized cells move and no
