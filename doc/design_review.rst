@@ -318,7 +318,8 @@ trial and the macro abstracts, and ran nothing. It found G1 to G4.
        in its group, and the columns stand at x 45 and 295 um, so the central region is
        216.6 um wide.
      - trials stacked-1 to stacked-4 (fence fill 0.42, no GPL-0301, 43% of the central region
-       taken after placement) and run pass2
+       taken after placement), runs pass2 and pass3 (routed clean, sign-off's routing, DRC
+       and LVS checks pass)
    * - G2
      - The stop-test paths of run pass1 went from +62.1 ps at global route to +5.6 ps
        extracted and -81.9 ps in A1, and the pick loop cannot keep the +123 ps at global route
@@ -329,7 +330,8 @@ trial and the macro abstracts, and ran nothing. It found G1 to G4.
        its reason). Four spare groups stand beside the stop test and the release combine, and
        the global-route gate runs the A1 dry run.
      - ``make credit-proof`` (equivalence in A0 and A1, with a bad case), the bench, coverage
-       and mutants on the new RTL, and the A1 dry run in run pass2's gate
+       and mutants on the new RTL, and the A1 dry runs of runs pass2 and pass3 (+612.7 ps at
+       global route, +619.7 ps on run pass3's extracted final database)
    * - G3
      - A bank half's top VDD strip on M4 (y 41.856 to 41.952 um) and a stacked register
        file's bottom VSS strip would stand 48 nm apart against 72 nm in the 280-row core.
@@ -338,7 +340,7 @@ trial and the macro abstracts, and ran nothing. It found G1 to G4.
        0.240 um above its bank with its pins on tracks. The floorplan check refuses a macro
        less than 0.072 um above another.
      - floorplan check target ``stacks`` with the bad case ``store_on_bank``; trials stacked-1
-       to stacked-4 and run pass2
+       to stacked-4, runs pass2 and pass3 (sign-off's macro checks find no overlap)
    * - G4
      - The trial had no baseline at the 0.25 adjustment: run pass1's own global route ran at
        0.0 and its route at 0.25 never ended.
@@ -346,4 +348,5 @@ trial and the macro abstracts, and ran nothing. It found G1 to G4.
      - Both floorplans' clock-tree databases are routed by the probe at 0.25 with 0 and 30
        extra rounds under a time cap, with the clock rules taken off so that the route ends,
        and compared by overflow and by the usage of each layer over the columns.
-     - probes on run pass1's and run pass2's ``6_cts.odb`` (run record of pass2)
+     - probes on run pass1's and run pass2's ``6_cts.odb`` (run record of pass2); runs
+       list-west, pass3a and pass3 route at 0.25 with no overflow
