@@ -64,8 +64,9 @@ Closed in this round of work:
   median of the worst 100 paths (run pass1: 77.1 ps), so the estimates need no calibration.
 - Clock-pin slew of the tree: loads handed to nearer sibling buffers, root repeaters every
   30 um and tree drivers sized for the checked wire (75.3 to 54.7 ps at SS on the placement
-  estimate); and late register-tree branches brought in (port skew 38.5 to 23.8 ps on the
-  estimate, commit 1913546, after run pass3).
+  estimate). A step that brought in late register-tree branches (port skew 38.5 to 23.8 ps
+  on the estimate) was taken out again, because run pass3's routed tree meets port skew
+  without it (20.3 ps) and the estimate that it balanced on misjudged the routed arrivals.
 - Small fixes: one `centroid` procedure for the spare generator and the A1 script, the spare
   log's group counts, the mutant-survivor proof finding its mutant by file and change, and a
   stray 37.8 MB database file at the root removed.
@@ -73,9 +74,10 @@ Closed in this round of work:
 Open:
 - A0 sign-off. Run pass3 misses setup by 6.6 ps (2 endpoints), hold by 1.5 ps (6 endpoints),
   the 0.32 ns slew limit at 184 pins at SS, and the clock's 60 ps slew at 9 clock pins of the
-  ids FIFO (72.7 ps at TT), all after its ECO stage. The ECO stage repairs timing without
-  buffering moves and runs no repair of slew, and its marker-repair rounds stalled at 205
-  markers. Run pass4 takes the clock stage of commit 1913546 from run pass3's placement.
+  ids FIFO (72.7 ps at TT), all after its ECO stage. The ECO stage now repairs to 10 ps of
+  setup and 4 ps of hold margin and sizes up clock drivers whose loads see more than 58 ps
+  (commit ae5a361); run pass3b takes it on run pass3's routed database. Slew over 0.32 ns
+  has no repair on the routed database, since repair_design stops there with RSZ-0074.
 - The global-route gate misses timing (run pass3: -34.2 ps setup on the dlp dispatch ready,
   whose registers the routed tree clocks 76 ps before the mean, and -8.8 ps hold); the clock
   stage balances on its placement estimate, which put those registers 25 ps early.
@@ -88,8 +90,8 @@ Open:
 CI (`.ci/run`) passed on commit 0912d0d with an empty HOME, with the placement stages taken
 from run pass3's build folder (the same files at the same thread count, so the same
 databases). On commit 06d25a7 the full CI run had failed the spare check's reach target,
-which commit 0912d0d fixed. The later commits change the clock stage, which CI does not run,
-and documents.
+which commit 0912d0d fixed. The later commits change the clock and ECO stages, which CI does
+not run, and documents.
 
 ## Layout of the repository
 
