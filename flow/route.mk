@@ -47,7 +47,7 @@ $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
 
 # ECO on extracted parasitics and the last markers
 $(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_route.odb flow/bizerte_vjr/eco.tcl flow/lib/eco_route.tcl constraints/bizerte_vjr_func.sdc \
+	@$(STAMP) $@ $(BVJR)/8_route.odb flow/bizerte_vjr/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_sizing.tcl constraints/bizerte_vjr_func.sdc \
 	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_eco.odb: $(BVJR)/8_eco.inputs

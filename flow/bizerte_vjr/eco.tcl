@@ -18,6 +18,7 @@ if {![info exists ::env(BVJR_ECO_STEP)]} {
 }
 source flow/lib/openroad.tcl
 source flow/lib/eco_route.tcl
+source flow/lib/eco_sizing.tcl
 set clock_tree_built 1
 set step $::env(BVJR_ECO_STEP)
 
@@ -168,8 +169,14 @@ if {$setup < $eco_setup_margin} {
 # Slew
 # Run pass3 left 184 pins over the 0.32 ns slew limit at SS after routing. repair_design
 # stops here with RSZ-0074 as the buffering moves of repair_timing do (net12203 of run
-# pass3, one of three loads found on its global route), so it is not run on the routed
-# database and those pins stay open.
+# pass3, one of three loads found on its global route), so slew is repaired by sizing
+# alone: each driver of a net whose loads see more than $eco_slew_target ps at SS steps up
+# one drive strength, in up to three passes. Nets that a step cannot mend (a driver at its
+# family's largest usable size) are counted in the log and stay for sign-off to judge.
+set eco_slew_target 300.0
+lassign [size_for_slew $eco_slew_target 3 $dont_use_cells] slew_resized slew_left slew_worst
+puts [format "slew: %d drivers stepped up, %d nets still over %.0f ps (worst %.1f ps)" \
+  $slew_resized $slew_left $eco_slew_target $slew_worst]
 
 # Clock drivers for slew
 # A routed clock net can load its driver more than the estimate of the clock stage did (run
