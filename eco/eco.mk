@@ -96,4 +96,4 @@ a1-compare-gds: $(BVJR_A0)/9_final.gds $(BVJR_A1)/9_final.gds
 	$(PYTHON_EXE) scripts/compare_gds.py $^
 
 a1-signoff: $(BVJR_A1)/1_synth.v $(BVJR_A1)/9_final.gds
-	$(A1_SIGNOFF) --out $(BVJR_A1)/signoff/all -j $(SIGNOFF_THREADS)
+	$(A1_SIGNOFF) --out $(BVJR_A1)/signoff/all -j $(SIGNOFF_THREADS) --record

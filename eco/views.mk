@@ -23,3 +23,19 @@ $(foreach build,$(BVJR_A0) $(BVJR_A1),$(foreach corner,$(VIEW_CORNERS),$(foreach
 
 a0-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(BVJR_A0)/views/bizerte_vjr_$(mode)_$(corner).lib))
 a1-views: $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(BVJR_A1)/views/bizerte_vjr_$(mode)_$(corner).lib))
+
+# Integration figures and hand-off folders
+# The figures (die, pins by edge, straps) are read from each revision's final database; the
+# hand-off folder gathers the netlist, layout, parasitics, views, spare map, sign-off
+# configuration and integration notes with their checksums (scripts/handoff.sh).
+HANDOFF ?= build/handoff
+
+$(BVJR_A0)/integration_figures.txt $(BVJR_A1)/integration_figures.txt: %/integration_figures.txt: %/9_final.odb scripts/integration_figures.tcl
+	FIGURES_ODB=$< FIGURES_FILE=$@ $(VIEWS_OPENROAD) scripts/integration_figures.tcl
+
+.PHONY: a0-handoff a1-handoff
+a0-handoff: a0-views $(BVJR_A1)/spare_map_a0.tsv $(BVJR_A0)/integration_figures.txt $(BVJR_A0)/9_final.gds
+	scripts/handoff.sh a0 $(BVJR_A0) $(HANDOFF)/a0 $(BVJR_A1)/spare_map_a0.tsv $(BVJR_A0)/integration_figures.txt
+
+a1-handoff: a1-views $(BVJR_A1)/spare_map_a1.tsv $(BVJR_A1)/integration_figures.txt $(BVJR_A1)/9_final.gds
+	scripts/handoff.sh a1 $(BVJR_A1) $(HANDOFF)/a1 $(BVJR_A1)/spare_map_a1.tsv $(BVJR_A1)/integration_figures.txt
