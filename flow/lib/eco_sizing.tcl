@@ -88,8 +88,29 @@ proc net_cell_driver {net} {
   return NULL
 }
 
-# Steps up the drivers of signal nets whose loads see more than target_ps, for at most
-# passes rounds, and returns the list {resized left worst_left}: cells resized, nets still
+# A buffer after a driver that cannot step up (a scan flop, whose larger sizes the scan
+# check and its models do not know, or a cell at its family's largest usable size): it
+# stands at the driver and takes every load, so that the driver sees one short wire. The
+# buffer is a BUFx4 of the driver's flavour; it is placed at the driver's origin and
+# legalised with the other new cells.
+set slew_buffer_count 0
+proc buffer_after_driver {net inst} {
+  global slew_buffer_count
+  set parts [size_parts [[$inst getMaster] getName]]
+  set flavour [expr {[llength $parts] ? [lindex $parts 2] : "_ASAP7_75t_R"}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  incr slew_buffer_count
+  set name slew_buffer_$slew_buffer_count
+  insert_buffer -buffer_cell BUFx4$flavour -net [get_nets -of_objects [sta::find_pin \
+    "[$inst getName]/[[[net_cell_driver $net] getMTerm] getName]"]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  return $name
+}
+
+# Steps up the drivers of signal nets whose loads see more than target_ps, or buffers those
+# that cannot step, for at most passes rounds, and returns the list {resized left worst_left}: cells resized, nets still
 # over the target and their worst slew. Clock nets are left to the clock drivers' own sizing.
 proc size_for_slew {target_ps passes dont_use} {
   set block [ord::get_db_block]
@@ -108,7 +129,13 @@ proc size_for_slew {target_ps passes dont_use} {
       lassign $entry net driver slew
       set inst [$driver getInst]
       set next [next_size [$inst getMaster] $dont_use]
-      if {$next eq ""} continue
+      if {$next eq ""} {
+        set buffer [buffer_after_driver $net $inst]
+        puts [format "slew pass %d: %s %.1f ps at its loads, %s (%s) has no larger usable size, buffered by %s" \
+          $pass [$net getName] $slew [$inst getName] [[$inst getMaster] getName] $buffer]
+        incr stepped
+        continue
+      }
       puts [format "slew pass %d: %s %.1f ps at its loads, %s now %s" $pass [$net getName] $slew \
         [$inst getName] [$next getName]]
       if {![$inst swapMaster $next]} { error "swapMaster of [$inst getName] to [$next getName] failed" }
