@@ -88,33 +88,59 @@ proc net_cell_driver {net} {
   return NULL
 }
 
-# A buffer after a driver that cannot step up (a scan flop, whose larger sizes the scan
-# check and its models do not know, or a cell at its family's largest usable size): it
-# stands at the driver and takes every load, so that the driver sees one short wire. The
-# buffer is a BUFx4 of the driver's flavour; it is placed at the driver's origin and
-# legalised with the other new cells.
+# A buffer on a net that sizing cannot mend: the driver has no larger usable size (a scan
+# flop, whose larger sizes the scan check and its models do not know, or a cell at its
+# family's largest size), or it stepped up once and its loads still see more than the
+# target, so that the wire's own delay dominates. The buffer takes every load and stands
+# halfway between the driver and the centre of its loads, which splits the wire. It is a
+# BUFx4 of the driver's flavour, made and connected in the database and legalised with the
+# other new cells. (insert_buffer stopped with a floating-point exception in the detailed
+# placer's legal position search on run pass5's global-route database.)
 set slew_buffer_count 0
-proc buffer_after_driver {net inst} {
+proc buffer_net {net inst} {
   global slew_buffer_count
+  set block [ord::get_db_block]
   set parts [size_parts [[$inst getMaster] getName]]
   set flavour [expr {[llength $parts] ? [lindex $parts 2] : "_ASAP7_75t_R"}]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  lassign [$inst getLocation] x y
+  set master [[ord::get_db] findMaster BUFx4$flavour]
+  if {$master eq "NULL"} { error "no master BUFx4$flavour" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {![llength $loads]} { error "net [$net getName] has no loads to buffer" }
+  set sx 0.0; set sy 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$inst getBBox]
+  set x [expr {round((([$box xMin] + [$box xMax]) / 2.0 + $sx / [llength $loads]) / 2.0)}]
+  set y [expr {round((([$box yMin] + [$box yMax]) / 2.0 + $sy / [llength $loads]) / 2.0)}]
   incr slew_buffer_count
   set name slew_buffer_$slew_buffer_count
-  insert_buffer -buffer_cell BUFx4$flavour -net [get_nets -of_objects [sta::find_pin \
-    "[$inst getName]/[[[net_cell_driver $net] getMTerm] getName]"]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
+  if {[$block findInst $name] ne "NULL"} { error "instance $name exists already" }
+  set driver [net_cell_driver $net]
+  set buffer [odb::dbInst_create $block $master $name]
+  set driven [odb::dbNet_create $block ${name}_net]
+  $driver disconnect
+  $driver connect $driven
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   return $name
 }
 
 # Steps up the drivers of signal nets whose loads see more than target_ps, or buffers those
-# that cannot step, for at most passes rounds, and returns the list {resized left worst_left}: cells resized, nets still
+# that cannot step or stepped already, for at most passes rounds, and returns the list
+# {changed left worst_left}: drivers stepped up and nets buffered, nets still
 # over the target and their worst slew. Clock nets are left to the clock drivers' own sizing.
 proc size_for_slew {target_ps passes dont_use} {
   set block [ord::get_db_block]
   set resized 0
+  set stepped_drivers {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set over {}
     foreach net [$block getNets] {
@@ -129,20 +155,22 @@ proc size_for_slew {target_ps passes dont_use} {
       lassign $entry net driver slew
       set inst [$driver getInst]
       set next [next_size [$inst getMaster] $dont_use]
-      if {$next eq ""} {
-        set buffer [buffer_after_driver $net $inst]
-        puts [format "slew pass %d: %s %.1f ps at its loads, %s (%s) has no larger usable size, buffered by %s" \
-          $pass [$net getName] $slew [$inst getName] [[$inst getMaster] getName] $buffer]
+      if {$next eq "" || [dict exists $stepped_drivers [$inst getName]]} {
+        set reason [expr {$next eq "" ? "has no larger usable size" : "stepped up in an earlier pass"}]
+        set buffer [buffer_net $net $inst]
+        puts [format "slew pass %d: %s %.1f ps at its loads, %s (%s) %s, buffered by %s" \
+          $pass [$net getName] $slew [$inst getName] [[$inst getMaster] getName] $reason $buffer]
         incr stepped
         continue
       }
       puts [format "slew pass %d: %s %.1f ps at its loads, %s now %s" $pass [$net getName] $slew \
         [$inst getName] [$next getName]]
       if {![$inst swapMaster $next]} { error "swapMaster of [$inst getName] to [$next getName] failed" }
+      dict set stepped_drivers [$inst getName] 1
       incr stepped
     }
     incr resized $stepped
-    puts "slew pass $pass: [llength $over] nets over $target_ps ps, $stepped drivers stepped up"
+    puts "slew pass $pass: [llength $over] nets over $target_ps ps, $stepped stepped up or buffered"
     if {$stepped == 0} break
   }
   set left 0
