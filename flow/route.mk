@@ -19,7 +19,7 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco.odb
+bvjr-eco: $(BVJR)/8_eco_clean.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -53,9 +53,16 @@ $(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
 $(BVJR)/8_eco.odb: $(BVJR)/8_eco.inputs
 	$(RUN_STAGE) eco $(BVJR)/8_eco.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
 
+# Clean-up of the markers that the ECO's routing left
+$(BVJR)/8_eco_clean.inputs: $(BVJR)/8_eco.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco.odb $(BVJR)/8_eco_drc.rpt flow/bizerte_vjr/eco_clean.tcl flow/lib/eco_route.tcl $(BVJR_COMMON)
+
+$(BVJR)/8_eco_clean.odb: $(BVJR)/8_eco_clean.inputs
+	$(RUN_STAGE) eco_clean $(BVJR)/8_eco_clean.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_clean.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_clean.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_clean.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl

@@ -130,8 +130,9 @@ Other targets: `make model` (Murphi models, about 4 minutes), `make bvjr-place` 
 `make bvjr-route`, `make bvjr-eco` and `make bvjr-final` (clock tree, global and detailed
 routing, the ECO stage, fill and GDS), `make bvjr-picture` (layout picture of the GDS),
 `make a1-spares`, `make a1-eco`, `make a1-gds`, `make a1-checks` and `make a1-signoff`
-(revision A1), `make a0-views` and `make a1-views` (hand-off views), and `make signoff` (the
-whole sign-off run). Stages repeat exactly only at the same thread counts, so the A0 run is
+(revision A1), `make a0-views` and `make a1-views` (hand-off views), `make a0-handoff` and
+`make a1-handoff` (each revision's hand-off folder under `build/handoff/`, see the hand-off
+note in `doc/`), and `make signoff` (the whole sign-off run). Stages repeat exactly only at the same thread counts, so the A0 run is
 made with
 
     make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10
