@@ -33,9 +33,13 @@ puts "$markers markers after the ECO stage"
 
 # Rounds as {size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay
 # ripup_mode follow_guide}, with the ECO stage's costs (ripup mode 1 rips up every net of a
-# clip, 0 only the nets in markers). Rounds 1 and 2 are the router's own rounds 1 and 2; the
-# rest are the ECO stage's marker rounds.
+# clip, 0 only the nets in markers, 3 only the nets without wires). Round 0 is the ECO
+# stage's first round, which finds nothing to route here but builds the router's boundary
+# pins: without it the first rip-up round stopped in initDR_mergeBoundaryPin (an index out
+# of range, run pass5c's first attempt). Rounds 1 and 2 are the router's own rounds 1 and 2;
+# the rest are the ECO stage's marker rounds.
 set clean_rounds {
+  0  {7  0 3  8  0  8 0.95 3 1}
   1  {7 -2 8  8 32  8 0.95 1 1}
   2  {7 -5 8  8 32  8 0.95 1 1}
   3  {7  0 8  8 32 16 0.95 0 0}
