@@ -229,9 +229,20 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 2,931 hold buffers at the tree
      - 55% after global route
      - ``a0_pass3.rst``
+   * - pass5
+     - 320
+     - clean clone of 5a4a75e moved on to e0f7c05 (``make signoff``): run pass3's flow with the ECO stage's margins, slew repair and clock sizing; routed to no marker in round 18, ECO, sign-off
+     - -6.3 (sign-off)
+     - -6.3
+     - -1.5 (sign-off)
+     - 0 at 0.25
+     - 0 after routing; 3,006 router markers after the ECO, 2 spacing faults at sign-off
+     - 2,931 hold buffers at the tree, 229 in the ECO
+     - 55% after global route
+     - ``a0_pass5.rst``
 
-Slack is on placement or global-route parasitics except in run pass1, whose figures come from
-sign-off on extracted parasitics. Run pass1 is the only run that finished detailed routing
-(capped, not converged) and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
+Slack is on placement or global-route parasitics except in runs pass1 and pass5, whose figures
+come from sign-off on extracted parasitics. Run pass1 finished detailed routing capped and not
+converged; runs pass3 (``a0_pass3.rst``) and pass5 routed to no marker and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
 stacked trials stacked-1 to stacked-4 (specification, section Floorplan) are recorded
 elsewhere.

@@ -8,36 +8,39 @@ traffic manager once its verdicts are in and it heads its order class, one descr
 and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock with a
 100 MHz APB clock, as one flat level with 14 SRAM macros.
 
-![routing layers M2 to M7 of run pass3 (clean clone of commit 0912d0d): routed with no router marker, sign-off open on setup, hold, slew and clock slew](runs/layout_pass3.png)
+![routing layers M2 to M7 of run pass5 (clean clone of commit 5a4a75e moved on to 7ef5faa for its ECO stage): sign-off of the ECO stage's database, open on routing (2 spacing faults), setup, hold, slew and clock slew](runs/layout_pass5.png)
 
-Nothing is signed off. Run pass3, one `make signoff` from a clean clone of commit 0912d0d
-on the stacked floorplan (`runs/a0_pass3.rst`), routed the block with no router marker for
-the first time, and its sign-off passes routing, DRC, LVS, IR drop, power, the macros and
-every function check. Its verdict is SIGNOFF FAIL only because the pending list still held
-rows for those checks; with them removed the open items are setup, hold, slew and clock-pin
-slew, listed in `signoff/pending`. The table gives run pass3's sign-off figures on extracted
-parasitics unless it names another run.
+Nothing is signed off. Run pass5 (`runs/a0_pass5.rst`) is the whole flow again on a new
+machine, `make signoff` from a clean clone of commit 5a4a75e, moved on to later commits
+before each changed stage ran: placement and the clock tree repeated run pass3 exactly, the
+detailed route ended with no marker after round 18, and the ECO stage now repairs to
+margins, repairs slew by sizing and wire splits and sizes clock drivers. The sign-off of its
+ECO stage's database gives SIGNOFF FAIL: routing (2 spacing faults in the ECO's marker
+cluster) fails, and setup, hold, slew and clock slew are open; everything else passes. The
+table gives that sign-off's figures on extracted parasitics unless it names another run.
+The clean-up stage that reroutes the ECO's markers (run pass5c) is described in the run
+record with how far it got.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass3: -6.6 ps, 2 of 23,859 endpoints (order classes to the next-slot list's read address), TNS -7.0 ps | open |
-| hold at FF | 8 ps uncertainty | run pass3: -1.5 ps, 6 endpoints, func and shift | open |
-| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass3: 20.3 ps at SS, 13.8 ps at FF | met |
-| clock slew | 60 ps (SDC), at every corner | run pass3: 72.7 ps at TT at an ids FIFO entry, 9 of 10,970 pins over | open |
-| slew | 0.32 ns | run pass3: 184 pins over at SS (worst 0.410 ns), 3 at TT, 1 at FF | open |
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5: -6.3 ps, 1 of 23,859 endpoints (`u_pick.after_last[50]` to `pick_slot[6]`), TNS -6.3 ps | open |
+| hold at FF | 8 ps uncertainty | run pass5: -1.5 ps, 6 endpoints, func and shift | open |
+| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5: sign-off's check passes; the project's check 35.8 ps at SS (missed), 29.6 ps at FF; run pass3 24.2 and 14.0 ps | open on the 30 ps aim |
+| clock slew | 60 ps (SDC), at every corner | run pass5: 69.2 ps at TT (sign-off), 71.4 ps at SS (project check), 9 pins of the ids FIFO's entry 4 | open |
+| slew | 0.32 ns | run pass5: 13 pins over at SS (worst 0.428 ns), 8 at TT, 4 at FF; run pass3 184 at SS | open |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
-| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 67,591 placed in run pass3 | set |
-| utilization | 52% at the start, spares included | run pass3: 52.7% placed, 55.3% final | as planned |
+| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,356 in run pass5's final netlist | set |
+| utilization | 52% at the start, spares included | run pass5: 52.7% placed | as planned |
 | die area | at most 29,830 um2 | 371.952 x 80.190 um, 29,827 um2 | met |
-| SLVT share | at most 35% of cells | run pass3 placed: 0.44% | met |
-| spares | at least 2% of cell area, every point within 15 um of a group | run pass3 placed: 250 groups, 2.42%, farthest point 11.6 um | met at placement |
-| power | none set | run pass3: 113.2 mW at TT on the workload | reported |
-| static IR drop | at most 2% per rail | run pass3: 1.467% (VDD), 1.459% (VSS) | met |
+| SLVT share | at most 35% of cells | run pass5 final: 1.17% | met |
+| spares | at least 2% of cell area, every point within 15 um of a group | run pass5 final: 2.23%, farthest point 13.67 um | met |
+| power | none set | run pass5: 113.3 mW at TT on the workload | reported |
+| static IR drop | at most 2% per rail | run pass5: 1.468% (VDD), 1.460% (VSS) | met |
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | met |
-| DRC, LVS, antennas | no class beyond a stock block's | run pass3: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
-| routing | no violation | run pass3: no router marker after round 9; the ECO stage's reroute of 201 nets left 205 router markers, in which sign-off's routing, DRC and LVS checks find no short, open or rule fault | met by sign-off |
+| DRC, LVS, antennas | no class beyond a stock block's | run pass5: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
+| routing | no violation | run pass5: no router marker after round 18; the ECO stage's reroute of 1,549 nets left 3,006 router markers, in which sign-off finds 2 M3 spacing faults (supply rail against signal, x 267 um, y 61 to 63 um) | open |
 
 ## Status
 
@@ -46,51 +49,46 @@ report, a review or a failing test, named in the commit. Commit ec8a14c changed 
 unit for finding G2 and the A1 rehearsal of run pass1.
 
 The flow at this commit places the stacked-column floorplan with the next-slot list at the
-west end of the order fence, routes globally at the platform's 0.25 adjustment, and holds
-the mal and dlp dispatch units to their pins.
+west end of the order fence, routes globally at the platform's 0.25 adjustment, holds the mal
+and dlp dispatch units to their pins, and after detailed routing runs the ECO stage and a
+clean-up stage for the ECO's router markers.
 
 Closed in this round of work:
-- A routed A0 on the stacked floorplan. Run pass3's detailed route ran the router's own
-  schedule to no marker in 10 rounds (49,280, 13,979, 11,974, 1,186, then 262 to 0), in 73
-  minutes at 10 threads, where runs pass1 and pass2 had 14,660 and 48,570 left when stopped.
-  Its sign-off passes routing, DRC, LVS, IR drop (1.47% against 2%), power and port skew.
-- The dispatch ready paths. Synthesis merges each FIFO's pop into its read mux, so
-  `E_disp_ready` travels as far as the FIFO lies from its pins, and the placer had spread the
-  dlp FIFO over 210 um. The placement stage now moves the mal and dlp units into their pin
-  spans after global placement, and every valid and ready pin stands in the middle of its data
-  pins. Region fences were tried first and dropped (`runs/a0_pass3.rst`).
-- The global-route stage routes at 0.25 by default and reports every port group against its
-  budget (`7_grt_ports.rpt`). Global-route setup is 18.1 ps better than extracted at the
-  median of the worst 100 paths (run pass1: 77.1 ps), so the estimates need no calibration.
-- Clock-pin slew of the tree: loads handed to nearer sibling buffers, root repeaters every
-  30 um and tree drivers sized for the checked wire (75.3 to 54.7 ps at SS on the placement
-  estimate). A step that brought in late register-tree branches (port skew 38.5 to 23.8 ps
-  on the estimate) was taken out again, because run pass3's routed tree meets port skew
-  without it (20.3 ps) and the estimate that it balanced on misjudged the routed arrivals.
-- Small fixes: one `centroid` procedure for the spare generator and the A1 script, the spare
-  log's group counts, the mutant-survivor proof finding its mutant by file and change, and a
-  stray 37.8 MB database file at the root removed.
+- The whole flow rebuilt from the repository on a new machine (run pass5). Placement and the
+  clock tree repeated run pass3 to the digit; the detailed route ended with no marker again
+  (round 18, 89 minutes at 10 threads); global-route setup stands 18.2 ps better than
+  extracted at the median of the worst 100 paths (run pass3: 18.1 ps).
+- Slew repair on the routed database (`flow/lib/eco_sizing.tcl`): drivers step up one size,
+  and nets whose driver cannot step or did not gain get a buffer halfway to their loads.
+  Pins over 0.32 ns at SS fell from 184 (run pass3) to 13 (run pass5).
+- Hand-off: `make a0-handoff` and `make a1-handoff` gather each revision's netlist, layout,
+  parasitics, per-corner views (one corner a session), spare map, sign-off configuration and
+  integration notes with checksums, and stop on a missing file; the integration figures are
+  read from the final database (`scripts/integration_figures.tcl`). `make a1-signoff`
+  records its result.
 
 Open:
-- A0 sign-off. Run pass3 misses setup by 6.6 ps (2 endpoints), hold by 1.5 ps (6 endpoints),
-  the 0.32 ns slew limit at 184 pins at SS, and the clock's 60 ps slew at 9 clock pins of the
-  ids FIFO (72.7 ps at TT), all after its ECO stage. The ECO stage now repairs to 10 ps of
-  setup and 4 ps of hold margin and sizes up clock drivers whose loads see more than 58 ps
-  (commit ae5a361); run pass3b takes it on run pass3's routed database. Slew over 0.32 ns
-  has no repair on the routed database, since repair_design stops there with RSZ-0074.
-- The global-route gate misses timing (run pass3: -34.2 ps setup on the dlp dispatch ready,
-  whose registers the routed tree clocks 76 ps before the mean, and -8.8 ps hold); the clock
-  stage balances on its placement estimate, which put those registers 25 ps early.
+- A0 sign-off. Run pass5 misses setup by 6.3 ps (1 endpoint), hold by 1.5 ps (6 endpoints),
+  the slew limit at 13 pins and the clock's 60 ps slew at 9 pins of the ids FIFO's entry 4
+  (69.2 ps at TT), and its ECO's reroute of 1,549 nets left 3,006 router markers, in which
+  sign-off finds 2 spacing faults. The ECO's margins (10 ps setup, 4 ps hold) held on the
+  estimate and were lost in that reroute. The clean-up stage (commit d609b72) was running on
+  run pass5's ECO database when this commit was made; see the run record.
+- Clock slew at the ids FIFO's entry-4 gate: a BUFx16f there gained 2 ps, so the gated net's
+  wire, not its driver, sets it; splitting that net is the next step.
+- Port-register skew at SS rose to 35.8 ps in run pass5 from 24.2 ps in run pass3 on the same
+  clock tree; not traced yet.
+- The global-route gate misses timing (run pass5: -19.7 ps setup on the dlp dispatch ready,
+  -12.1 ps hold), and the stage's repair does not repeat exactly at 8 threads (run pass3 had
+  -34.2 and -8.8 ps from the same inputs).
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
-- A1 on run pass3's database, the hand-off views and release 1.0 (see the run record for
-  how far A1 got).
+- A1 on a closed A0, the hand-off folders of a signed-off A0 and release 1.0. A1 on run
+  pass5's ECO database is described in the run record with how far it got.
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit 0912d0d with an empty HOME, with the placement stages taken
-from run pass3's build folder (the same files at the same thread count, so the same
-databases). On commit 06d25a7 the full CI run had failed the spare check's reach target,
-which commit 0912d0d fixed. The later commits change the clock and ECO stages, which CI does
+CI (`.ci/run`) passed on commit e0f7c05 from a clean clone with an empty HOME, in 18 minutes
+(and on commit 5a4a75e in 17). The later commits change the clean-up stage, which CI does
 not run, and documents.
 
 ## Layout of the repository
