@@ -181,7 +181,8 @@ stall stop. It ran in the same folder after the first sign-off, at 10 threads.
   (the ECO stage's report counted 3,006), and its first rip-up round was at 80% with 502
   markers when this record was written.
 
-CLEANUP_RESULT
+The stage's result and the sign-off after it are not in this record yet: the stage was still
+running when it was written.
 
 A1 on run pass5's ECO database
 ------------------------------
@@ -210,4 +211,5 @@ choice on extracted parasitics:
      - +232.6, +40.2 ps
      - +185.3, +51.3 ps
 
-A1_RESULT
+The A1 change, its routing, GDS comparison and sign-off were still running when this record
+was written. Since run pass5's A0 is not closed, this A1 is a rehearsal, not A1's sign-off.
