@@ -240,6 +240,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 2,931 hold buffers at the tree, 229 in the ECO
      - 55% after global route
      - ``a0_pass5.rst``
+   * - pass5c
+     - 320
+     - run pass5's folder at d609b72: clean-up stage on the ECO's database, fill, sign-off
+     - +3.2 (sign-off)
+     - 0
+     - -0.003 (sign-off)
+     - 0 at 0.25
+     - 51 router markers, 2 end-of-line faults at sign-off
+     - as run pass5
+     - 55% after global route
+     - ``a0_pass5.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1 and pass5, whose figures
 come from sign-off on extracted parasitics. Run pass1 finished detailed routing capped and not

@@ -177,12 +177,46 @@ stall stop. It ran in the same folder after the first sign-off, at 10 threads.
   opens with that round (commit d609b72).
 - The second attempt met DRT-1231 three times (``u_disp_ids.entry_data[282]/D``,
   ``[658]/D`` and ``[286]/SE``); each time the stage removed the net's wires and started
-  again, about five minutes of pin access each. Its incremental round then left 99 markers
-  (the ECO stage's report counted 3,006), and its first rip-up round was at 80% with 502
-  markers when this record was written.
+  again, about five minutes of pin access each. Its rounds then left 99 (incremental), 1,364
+  and 1,334 (the two rip-up rounds, 19 and 10 minutes), 121, 58, 58, 51, 51, 51 and 51
+  markers, and the stall stop ended it: 23 end-of-line keep-outs, 19 shorts and 9 others,
+  26 of them in one 20 x 10 um bin at x 40 um, y 50 um, by the ids FIFO.
 
-The stage's result and the sign-off after it are not in this record yet: the stage was still
-running when it was written.
+``make signoff`` then ran fill, GDS, sign-off and the project's checks on that database
+(run pass5c)::
+
+   SIGNOFF FAIL bizerte_vjr (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run pass5 (ECO stage's database)
+     - run pass5c (after the clean-up)
+   * - setup at SS
+     - -6.3 ps, 1 endpoint
+     - +3.2 ps (``u_pick.after_last[54]`` to ``pick_slot[6]``), met
+   * - hold at FF, func and shift
+     - -1.5 ps, 6 endpoints
+     - -0.003 ps, 1 endpoint (``u_vrd_app.stage1_valid`` to a scan input of the dlp FIFO)
+   * - slew over 0.32 ns at SS, TT, FF
+     - 13, 8, 4 pins
+     - 12, 9, 8 pins (worst 0.445 ns at ``place8304/A``)
+   * - clock-pin slew at TT (60 ps)
+     - 69.2 ps, 9 pins
+     - 71.9 ps, the same 9 pins
+   * - routing
+     - 2 M3 spacing faults at x 267 um
+     - 2 M4 end-of-line keep-out faults between ``rdata`` pins of ``u_vrd_dlp.u_store0``
+       (x 297.2 um, y 47.7 and 52.3 um)
+   * - DRC, LVS, IR drop, power
+     - pass; 1.468%, 1.460%; 113.3 mW
+     - pass; 1.468%, 1.460%; 113.3 mW
+
+The clean-up met setup and nearly met hold, so the margins of the ECO repair were lost in
+the reroute's detours rather than in the repair. The two routing faults left sit at a
+macro's pin face, where the marker rounds have no room to move the wires; the 51 markers
+that the router still reports hold no other fault that sign-off sees.
 
 A1 on run pass5's ECO database
 ------------------------------

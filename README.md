@@ -8,26 +8,26 @@ traffic manager once its verdicts are in and it heads its order class, one descr
 and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock with a
 100 MHz APB clock, as one flat level with 14 SRAM macros.
 
-![routing layers M2 to M7 of run pass5 (clean clone of commit 5a4a75e moved on to 7ef5faa for its ECO stage): sign-off of the ECO stage's database, open on routing (2 spacing faults), setup, hold, slew and clock slew](runs/layout_pass5.png)
+![routing layers M2 to M7 of run pass5c (clean clone of commit 5a4a75e moved on to d609b72 for its clean-up stage): setup met, open on routing (2 faults), hold, slew and clock slew](runs/layout_pass5.png)
 
 Nothing is signed off. Run pass5 (`runs/a0_pass5.rst`) is the whole flow again on a new
 machine, `make signoff` from a clean clone of commit 5a4a75e, moved on to later commits
 before each changed stage ran: placement and the clock tree repeated run pass3 exactly, the
-detailed route ended with no marker after round 18, and the ECO stage now repairs to
-margins, repairs slew by sizing and wire splits and sizes clock drivers. The sign-off of its
-ECO stage's database gives SIGNOFF FAIL: routing (2 spacing faults in the ECO's marker
-cluster) fails, and setup, hold, slew and clock slew are open; everything else passes. The
-table gives that sign-off's figures on extracted parasitics unless it names another run.
-The clean-up stage that reroutes the ECO's markers (run pass5c) is described in the run
-record with how far it got.
+detailed route ended with no marker after round 18, the ECO stage repaired to margins,
+repaired slew by sizing and wire splits and sized clock drivers, and run pass5c (the same
+folder at commit d609b72) added the clean-up stage for the ECO's router markers. Its
+sign-off gives SIGNOFF FAIL: setup is met (+3.2 ps), routing fails on 2 end-of-line faults at
+a macro's pins, and hold (-0.003 ps, one endpoint), slew (12 pins) and clock slew (9 pins)
+are open; everything else passes. The table gives run pass5c's sign-off figures on
+extracted parasitics unless it names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5: -6.3 ps, 1 of 23,859 endpoints (`u_pick.after_last[50]` to `pick_slot[6]`), TNS -6.3 ps | open |
-| hold at FF | 8 ps uncertainty | run pass5: -1.5 ps, 6 endpoints, func and shift | open |
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5c: +3.2 ps (`u_pick.after_last[54]` to `pick_slot[6]`); run pass5 before the clean-up -6.3 ps | met |
+| hold at FF | 8 ps uncertainty | run pass5c: -0.003 ps, 1 endpoint (`u_vrd_app.stage1_valid` to a dlp FIFO scan input), func and shift | open |
 | clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5: sign-off's check passes; the project's check 35.8 ps at SS (missed), 29.6 ps at FF; run pass3 24.2 and 14.0 ps | open on the 30 ps aim |
-| clock slew | 60 ps (SDC), at every corner | run pass5: 69.2 ps at TT (sign-off), 71.4 ps at SS (project check), 9 pins of the ids FIFO's entry 4 | open |
-| slew | 0.32 ns | run pass5: 13 pins over at SS (worst 0.428 ns), 8 at TT, 4 at FF; run pass3 184 at SS | open |
+| clock slew | 60 ps (SDC), at every corner | run pass5c: 71.9 ps at TT, 9 pins of the ids FIFO's entry 4 | open |
+| slew | 0.32 ns | run pass5c: 12 pins over at SS (worst 0.445 ns at `place8304/A`), 9 at TT, 8 at FF; run pass3 184 at SS | open |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
 | slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,356 in run pass5's final netlist | set |
@@ -35,12 +35,12 @@ record with how far it got.
 | die area | at most 29,830 um2 | 371.952 x 80.190 um, 29,827 um2 | met |
 | SLVT share | at most 35% of cells | run pass5 final: 1.17% | met |
 | spares | at least 2% of cell area, every point within 15 um of a group | run pass5 final: 2.23%, farthest point 13.67 um | met |
-| power | none set | run pass5: 113.3 mW at TT on the workload | reported |
-| static IR drop | at most 2% per rail | run pass5: 1.468% (VDD), 1.460% (VSS) | met |
+| power | none set | run pass5c: 113.3 mW at TT on the workload | reported |
+| static IR drop | at most 2% per rail | run pass5c: 1.468% (VDD), 1.460% (VSS) | met |
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | met |
-| DRC, LVS, antennas | no class beyond a stock block's | run pass5: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
-| routing | no violation | run pass5: no router marker after round 18; the ECO stage's reroute of 1,549 nets left 3,006 router markers, in which sign-off finds 2 M3 spacing faults (supply rail against signal, x 267 um, y 61 to 63 um) | open |
+| DRC, LVS, antennas | no class beyond a stock block's | run pass5c: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
+| routing | no violation | run pass5c: 51 router markers after the clean-up (3,006 after the ECO stage); sign-off finds 2 M4 end-of-line keep-out faults between `rdata` pins of the dlp store 0 macro (x 297 um, y 48 and 52 um) | open |
 
 ## Status
 
@@ -68,12 +68,11 @@ Closed in this round of work:
   records its result.
 
 Open:
-- A0 sign-off. Run pass5 misses setup by 6.3 ps (1 endpoint), hold by 1.5 ps (6 endpoints),
-  the slew limit at 13 pins and the clock's 60 ps slew at 9 pins of the ids FIFO's entry 4
-  (69.2 ps at TT), and its ECO's reroute of 1,549 nets left 3,006 router markers, in which
-  sign-off finds 2 spacing faults. The ECO's margins (10 ps setup, 4 ps hold) held on the
-  estimate and were lost in that reroute. The clean-up stage (commit d609b72) was running on
-  run pass5's ECO database when this commit was made; see the run record.
+- A0 sign-off. Run pass5c meets setup (+3.2 ps) and misses hold by 0.003 ps (1 endpoint),
+  the slew limit at 12 pins, the clock's 60 ps slew at 9 pins of the ids FIFO's entry 4
+  (71.9 ps at TT) and routing at 2 end-of-line faults between pins of the dlp store 0 macro.
+  The ECO's reroute of 1,549 nets had left 3,006 router markers, and the clean-up stage took
+  them to 51 (stalled); before the clean-up setup was -6.3 ps and hold -1.5 ps.
 - Clock slew at the ids FIFO's entry-4 gate: a BUFx16f there gained 2 ps, so the gated net's
   wire, not its driver, sets it; splitting that net is the next step.
 - Port-register skew at SS rose to 35.8 ps in run pass5 from 24.2 ps in run pass3 on the same
