@@ -271,8 +271,10 @@ a0-stag, and ran nothing. It found F1 to F5.
        adjustment by default, and ``make signoff`` reports its misses. The stop test now sits
        between registers (G2), and the A1 dry run at global route gives the credit change
        +613.2 ps in run pass3a, against 87 ps lost on the loop in run pass1. The gate's setup
-       and hold floors are still missed (run pass3a: -14.6 and -7.4 ps). Open.
-     - runs pass1 and pass3a (``7_grt_gate.txt``, A1 dry run)
+       and hold floors are still missed (run pass3a: -14.6 and -7.4 ps; runs pass3 and pass5,
+       from the same placement and clock tree, -34.2 and -8.8 ps against -19.7 and -12.1 ps,
+       so the stage's repair does not repeat exactly). Open.
+     - runs pass1, pass3a, pass3 and pass5 (``7_grt_gate.txt``, A1 dry run)
    * - F4
      - The order classes' gated head registers were clocked 93 ps early against a plain
        register.
@@ -331,7 +333,8 @@ trial and the macro abstracts, and ran nothing. It found G1 to G4.
        the global-route gate runs the A1 dry run.
      - ``make credit-proof`` (equivalence in A0 and A1, with a bad case), the bench, coverage
        and mutants on the new RTL, and the A1 dry runs of runs pass2 and pass3 (+612.7 ps at
-       global route, +619.7 ps on run pass3's extracted final database)
+       global route, +619.7 ps on run pass3's extracted final database), and the A1 spare
+       choice on run pass5's ECO database (+611.3 ps in A0, +621.0 ps estimated in A1)
    * - G3
      - A bank half's top VDD strip on M4 (y 41.856 to 41.952 um) and a stacked register
        file's bottom VSS strip would stand 48 nm apart against 72 nm in the 280-row core.

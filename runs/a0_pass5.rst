@@ -213,6 +213,11 @@ stall stop. It ran in the same folder after the first sign-off, at 10 threads.
      - pass; 1.468%, 1.460%; 113.3 mW
      - pass; 1.468%, 1.460%; 113.3 mW
 
+The project's own checks on run pass5c's final database: spares 2.23% with every point
+within 13.67 um of a complete group, SLVT 1.17%, port skew of ``clk`` 36.2 ps at SS (failed,
+limit 30) and 29.9 ps at FF, clock slew 74.0 ps at SS, 71.9 ps at TT and 72.2 ps at FF on
+the same nine registers (failed); scan shift, X-propagation and the IR model pass.
+
 The clean-up met setup and nearly met hold, so the margins of the ECO repair were lost in
 the reroute's detours rather than in the repair. The two routing faults left sit at a
 macro's pin face, where the marker rounds have no room to move the wires; the 51 markers

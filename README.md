@@ -25,16 +25,16 @@ extracted parasitics unless it names another run.
 |---|---|---|---|
 | core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5c: +3.2 ps (`u_pick.after_last[54]` to `pick_slot[6]`); run pass5 before the clean-up -6.3 ps | met |
 | hold at FF | 8 ps uncertainty | run pass5c: -0.003 ps, 1 endpoint (`u_vrd_app.stage1_valid` to a dlp FIFO scan input), func and shift | open |
-| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5: sign-off's check passes; the project's check 35.8 ps at SS (missed), 29.6 ps at FF; run pass3 24.2 and 14.0 ps | open on the 30 ps aim |
+| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5c: sign-off's check passes; the project's check 36.2 ps at SS (missed), 29.9 ps at FF; run pass3 24.2 and 14.0 ps | open on the 30 ps aim |
 | clock slew | 60 ps (SDC), at every corner | run pass5c: 71.9 ps at TT, 9 pins of the ids FIFO's entry 4 | open |
 | slew | 0.32 ns | run pass5c: 12 pins over at SS (worst 0.445 ns at `place8304/A`), 9 at TT, 8 at FF; run pass3 184 at SS | open |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
-| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,356 in run pass5's final netlist | set |
+| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,356 in run pass5c's final netlist | set |
 | utilization | 52% at the start, spares included | run pass5: 52.7% placed | as planned |
 | die area | at most 29,830 um2 | 371.952 x 80.190 um, 29,827 um2 | met |
-| SLVT share | at most 35% of cells | run pass5 final: 1.17% | met |
-| spares | at least 2% of cell area, every point within 15 um of a group | run pass5 final: 2.23%, farthest point 13.67 um | met |
+| SLVT share | at most 35% of cells | run pass5c final: 1.17% | met |
+| spares | at least 2% of cell area, every point within 15 um of a group | run pass5c final: 2.23%, farthest point 13.67 um | met |
 | power | none set | run pass5c: 113.3 mW at TT on the workload | reported |
 | static IR drop | at most 2% per rail | run pass5c: 1.468% (VDD), 1.460% (VSS) | met |
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% | met |
@@ -61,6 +61,9 @@ Closed in this round of work:
 - Slew repair on the routed database (`flow/lib/eco_sizing.tcl`): drivers step up one size,
   and nets whose driver cannot step or did not gain get a buffer halfway to their loads.
   Pins over 0.32 ns at SS fell from 184 (run pass3) to 13 (run pass5).
+- Clean-up of the ECO's router markers (`flow/bizerte_vjr/eco_clean.tcl`): the router's
+  rip-up rounds run again on the ECO's database. In run pass5c it took 3,006 markers to 51
+  and setup from -6.3 ps to +3.2 ps, met for the first time on a routed A0.
 - Hand-off: `make a0-handoff` and `make a1-handoff` gather each revision's netlist, layout,
   parasitics, per-corner views (one corner a session), spare map, sign-off configuration and
   integration notes with checksums, and stop on a missing file; the integration figures are
@@ -75,8 +78,8 @@ Open:
   them to 51 (stalled); before the clean-up setup was -6.3 ps and hold -1.5 ps.
 - Clock slew at the ids FIFO's entry-4 gate: a BUFx16f there gained 2 ps, so the gated net's
   wire, not its driver, sets it; splitting that net is the next step.
-- Port-register skew at SS rose to 35.8 ps in run pass5 from 24.2 ps in run pass3 on the same
-  clock tree; not traced yet.
+- Port-register skew at SS rose to 36.2 ps in run pass5c (35.8 ps before the clean-up) from
+  24.2 ps in run pass3 on the same clock tree; not traced yet.
 - The global-route gate misses timing (run pass5: -19.7 ps setup on the dlp dispatch ready,
   -12.1 ps hold), and the stage's repair does not repeat exactly at 8 threads (run pass3 had
   -34.2 and -8.8 ps from the same inputs).
