@@ -223,13 +223,13 @@ the reroute's detours rather than in the repair. The two routing faults left sit
 macro's pin face, where the marker rounds have no room to move the wires; the 51 markers
 that the router still reports hold no other fault that sign-off sees.
 
-A1 on run pass5's ECO database
-------------------------------
+A1 on runs pass5 and pass5c
+---------------------------
 
-``make a1-spares a1-eco a1-gds`` and then ``make -k a1-checks a1-spare-map a1-signoff`` ran on a
-copy of run pass5's build folder (``/var/cache/bvjr-a1p5``, clone at commit 7ef5faa, whose
-flow makes the final database from the ECO stage's), at 2 threads and 4 for routing. The spare
-choice on extracted parasitics:
+``make a1-spares a1-eco a1-gds`` and then ``make -k a1-checks a1-spare-map a1-signoff`` first
+ran on a copy of run pass5's build folder (``/var/cache/bvjr-a1p5``, clone at commit 7ef5faa,
+whose flow makes the final database from the ECO stage's), at 2 threads and 4 for routing.
+The spare choice on extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -250,5 +250,9 @@ choice on extracted parasitics:
      - +232.6, +40.2 ps
      - +185.3, +51.3 ps
 
-The A1 change, its routing, GDS comparison and sign-off were still running when this record
-was written. Since run pass5's A0 is not closed, this A1 is a rehearsal, not A1's sign-off.
+Its route met DRT-1231 on the same three ids FIFO pins as the clean-up stage and was stopped
+in its fourth attempt once run pass5c had made a better A0. The same targets then ran in run
+pass5c's folder on its final database, at 4 threads and 6 for routing.
+
+Its results were not in when this record was written. Run pass5c's A0 is not closed, so this A1 is
+a rehearsal on the best A0 so far, not A1's sign-off.
