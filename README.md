@@ -89,9 +89,8 @@ Open:
   pass5's ECO database is described in the run record with how far it got.
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit e0f7c05 from a clean clone with an empty HOME, in 18 minutes
-(and on commit 5a4a75e in 17). The later commits change the clean-up stage, which CI does
-not run, and documents.
+CI (`.ci/run`) passed on commit 90d0318 from a clean clone with an empty HOME, in 18 minutes
+(and on commits e0f7c05 and 5a4a75e). The later commits change documents only.
 
 ## Layout of the repository
 
