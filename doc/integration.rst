@@ -218,9 +218,9 @@ expects to use for mirror copies in the traffic manager.
 Spare map
 ---------
 
-The block holds spare groups on a grid over the free core (250 groups in all in run pass5c,
-spare cells 2.23% of the cell area, every point within 13.67 um of a complete group), and
-four more that are placed before detailed placement beside the logic
+The block holds spare groups on a grid over the free core (in run pass5c 250 groups with
+the four below, spare cells 2.23% of the cell area, every point within 13.67 um of a
+complete group), and four more that are placed before detailed placement beside the logic
 that A1 changes. Two stand beside the credit unit's stop test, one for each registered
 copy of it, and two beside the release combine, one at the gates that read the data-loss
 enforce bit and one between the enforce and audit registers. These four are fixed in
