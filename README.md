@@ -96,7 +96,7 @@ CI (`.ci/run`) passed on commit 90d0318 from a clean clone with an empty HOME, i
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface (ports, records, registers, resets), microarchitecture, integration notes, design review record |
+| `doc/` | specification, interface (ports, records, registers, resets), microarchitecture, integration notes, hand-off note, design review record |
 | `rtl/` | one module per file; `rtl/models/` holds the project's models of `fakeregfile_128x64` and `fakeram7_64x28` |
 | `tb/` | top-level testbench and reference model (`tb/README.rst` lists the runs), scan and four-state benches |
 | `model/` | Murphi models of the messages and of the order-class pipeline |
