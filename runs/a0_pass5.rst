@@ -254,5 +254,17 @@ Its route met DRT-1231 on the same three ids FIFO pins as the clean-up stage and
 in its fourth attempt once run pass5c had made a better A0. The same targets then ran in run
 pass5c's folder on its final database, at 4 threads and 6 for routing.
 
-Its results were not in when this record was written. Run pass5c's A0 is not closed, so this A1 is
-a rehearsal on the best A0 so far, not A1's sign-off.
+On run pass5c's database the same groups were chosen: credit groups 247 and 246 (+610.4 ps
+of setup and +83.6 ps of hold in A0, +620.8 and +91.4 ps estimated in A1) and data-loss group
+248 (+233.1 and +39.9 ps in A0, +185.6 and +51.6 ps estimated). The change rewired 19 nets
+through spares 246, 247 and 248 only. Its route, the router's own schedule at 6 threads,
+left 22 markers after round 0; in round 1 it stopped on DRT-1231 at
+``u_release.combine_data[141]$_DFF_P_/D``, removed the wires of ``u_release.rule_id[6]`` and
+started again, and it was in that second attempt when this record was written, so A1's GDS
+comparison, gate count and sign-off have no result yet. Run pass5c's A0 is not closed, so
+this A1 is a rehearsal on the best A0 so far, not A1's sign-off.
+
+The A0 hand-off scripts ran on run pass5c's database: ``make a0-views`` wrote the six timing
+models, one corner a session (the FF model's clock-to-output on ``rel_valid`` starts at
+444.7 ps against 747.9 ps at SS, so it holds the fast corner's own delays), and
+``make a0-handoff`` wrote its folder of 22 files.
