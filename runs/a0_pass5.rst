@@ -268,3 +268,19 @@ The A0 hand-off scripts ran on run pass5c's database: ``make a0-views`` wrote th
 models, one corner a session (the FF model's clock-to-output on ``rel_valid`` starts at
 444.7 ps against 747.9 ps at SS, so it holds the fast corner's own delays), and
 ``make a0-handoff`` wrote its folder of 22 files.
+
+What was noticed and left
+-------------------------
+
+- The global-route stage's repair does not repeat exactly at 8 threads (runs pass3 and pass5
+  from the same inputs: -34.2 and -19.7 ps of setup).
+- DRT-1231 (a pin without access point) recurs after each ECO on the same ids FIFO
+  registers (``u_disp_ids.entry_data[282]``, ``[658]``, ``[286]``) and once on
+  ``u_release.combine_data[141]``; each costs a restart of the router's pin access, about
+  five minutes.
+- ``insert_buffer`` stopped with a floating-point exception in the detailed placer's
+  legal-position search; the slew repair makes its buffers in the database instead.
+- The clean-up stage repeats the marker rounds and the stall stop of
+  ``flow/lib/eco_route.tcl`` in its own table, since changing that file changes the inputs
+  of the global-route and ECO stages and would have made run pass5 redo them; the two are to
+  be merged before the next run from the global route.
