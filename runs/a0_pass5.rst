@@ -258,11 +258,28 @@ On run pass5c's database the same groups were chosen: credit groups 247 and 246 
 of setup and +83.6 ps of hold in A0, +620.8 and +91.4 ps estimated in A1) and data-loss group
 248 (+233.1 and +39.9 ps in A0, +185.6 and +51.6 ps estimated). The change rewired 19 nets
 through spares 246, 247 and 248 only. Its route, the router's own schedule at 6 threads,
-left 22 markers after round 0; in round 1 it stopped on DRT-1231 at
-``u_release.combine_data[141]$_DFF_P_/D``, removed the wires of ``u_release.rule_id[6]`` and
-started again, and it was in that second attempt when this record was written, so A1's GDS
-comparison, gate count and sign-off have no result yet. Run pass5c's A0 is not closed, so
-this A1 is a rehearsal on the best A0 so far, not A1's sign-off.
+left 22 markers after round 0, stopped in round 1 on DRT-1231 at
+``u_release.combine_data[141]$_DFF_P_/D``, removed the wires of ``u_release.rule_id[6]``,
+started again and ended after round 64 with 5 markers.
+
+- Gate count: the credit change uses 2 spare gates (``spare_246_mux``, ``spare_247_mux``)
+  and the data-loss change 2 (``spare_248_nand``, ``spare_248_nor``), limit 30 each.
+- GDS comparison of A0 and A1: differences on M2 (361 polygons), M3 (356), M4 (168), M5
+  (86), M6 (39) and M7 (6) and 1,137 via instances; 161,368 cell instances and 160 cells
+  compared, none changed or moved.
+- ``make a1-signoff`` (sign-off with ``--record``)::
+
+     SIGNOFF FAIL bizerte_vjr_a1 (not signed off): 19 passed; failed: macros, routing, drc, lvs, record; open: power, ir, slack, clocks, electrical
+
+  The five failed checks failed only on pending rows of the pass1 rehearsal under which
+  nothing fails any more, so sign-off's routing, DRC, LVS and macro checks pass on A1, and
+  those rows are removed. The A1 route also cleared A0's two end-of-line faults at the dlp
+  store 0 pins. The frozen check passes (ports, clock tree, placement, base layers, pins and
+  outline as A0's). Setup is met (+3.2 ps) and hold misses by 0.007 ps on A0's endpoint;
+  slew and clock slew carry A0's misses. Power and IR did not run: the configuration shared
+  by both revisions named the workload run ``test=workload``, and A1's runs are named with
+  ``rev=a1``. Each revision's configuration now names its own, and the power check was
+  started again alone on the same database.
 
 The A0 hand-off scripts ran on run pass5c's database: ``make a0-views`` wrote the six timing
 models, one corner a session (the FF model's clock-to-output on ``rel_valid`` starts at

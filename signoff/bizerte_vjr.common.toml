@@ -27,15 +27,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; scan ports stand in the RTL with outputs driven low"
 
-# Power over the window in which the workload run measures its throughput, 26 periods of
-# 320 descriptors that start and end at the same occupancy. The bench prints the window's
-# first and last edge in ns as the two FIGURE lines named here.
-[power]
-workload = "test=workload"
-mode = "func"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
 # Reset pins
 # The crossings check searches no shift mode, so these entries name func alone.
 [[crossing]]

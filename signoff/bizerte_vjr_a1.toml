@@ -17,3 +17,10 @@ gds = "$a1/9_final.gds"
 start = "$a0/9_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "A1 is made in metal only from A0's final database: spare gates are rewired, and no cell is added, moved or resized"
+
+# A1's bench runs carry rev=a1 (eco/design_a1.py), so the power workload names that run.
+[power]
+workload = "test=workload,rev=a1"
+mode = "func"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

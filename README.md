@@ -86,7 +86,9 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 - A1 on a closed A0, the hand-off folders of a signed-off A0 and release 1.0. A1 on run
-  pass5's ECO database is described in the run record with how far it got.
+  pass5c's database (a rehearsal, since A0 is not closed) passes the frozen, equivalence,
+  routing, DRC and LVS checks, uses 4 spare gates and changes only routing layers in the
+  GDS; its hold (-0.007 ps), slew and clock slew carry A0's misses (run record).
 - The items in `signoff/pending`.
 
 CI (`.ci/run`) passed on commit 90d0318 from a clean clone with an empty HOME, in 18 minutes
