@@ -92,7 +92,9 @@ Open:
 - The items in `signoff/pending`.
 
 CI (`.ci/run`) passed on commit 90d0318 from a clean clone with an empty HOME, in 18 minutes
-(and on commits e0f7c05 and 5a4a75e). The later commits change documents only.
+(and on commits e0f7c05 and 5a4a75e). The later commits change documents and move the power
+workload from the shared sign-off configuration into each revision's; CI on them was running
+when this commit was made.
 
 ## Layout of the repository
 
