@@ -278,8 +278,9 @@ started again and ended after round 64 with 5 markers.
   outline as A0's). Setup is met (+3.2 ps) and hold misses by 0.007 ps on A0's endpoint;
   slew and clock slew carry A0's misses. Power and IR did not run: the configuration shared
   by both revisions named the workload run ``test=workload``, and A1's runs are named with
-  ``rev=a1``. Each revision's configuration now names its own, and the power check was
-  started again alone on the same database.
+  ``rev=a1``. Each revision's configuration now names its own, and the power check, run
+  again alone on the same database, passes (113.28 mW at TT); its pending row is removed.
+  The IR check was not run again for lack of time.
 
 The A0 hand-off scripts ran on run pass5c's database: ``make a0-views`` wrote the six timing
 models, one corner a session (the FF model's clock-to-output on ``rel_valid`` starts at
