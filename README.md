@@ -91,10 +91,9 @@ Open:
   GDS; its hold (-0.007 ps), slew and clock slew carry A0's misses (run record).
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit 90d0318 from a clean clone with an empty HOME, in 18 minutes
-(and on commits e0f7c05 and 5a4a75e). The later commits change documents and move the power
-workload from the shared sign-off configuration into each revision's; CI on them was running
-when this commit was made.
+CI (`.ci/run`) passed on commit 7e5ae0b from a clean clone with an empty HOME, in 17 minutes
+(and on commits 90d0318, e0f7c05 and 5a4a75e). The later commits change documents and the
+pending list only.
 
 ## Layout of the repository
 
