@@ -287,6 +287,11 @@ models, one corner a session (the FF model's clock-to-output on ``rel_valid`` st
 444.7 ps against 747.9 ps at SS, so it holds the fast corner's own delays), and
 ``make a0-handoff`` wrote its folder of 22 files.
 
+Report excerpts of runs pass5, pass5c and their A1 (the global-route gate and port groups,
+markers per round, the ECO and clean-up summaries, each sign-off's failed items, the
+project's checks, the A1 spare choice, gate count and GDS comparison) are in
+``runs/reports/pass5.txt``.
+
 What was noticed and left
 -------------------------
 
