@@ -19,7 +19,7 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco_clean.odb
+bvjr-eco: $(BVJR)/8_eco_fix.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -60,9 +60,18 @@ $(BVJR)/8_eco_clean.inputs: $(BVJR)/8_eco.odb FORCE
 $(BVJR)/8_eco_clean.odb: $(BVJR)/8_eco_clean.inputs
 	$(RUN_STAGE) eco_clean $(BVJR)/8_eco_clean.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_clean.tcl
 
+# Last ECO: far clock sinks, clock buffers away from their loads, far loads of slow nets,
+# hold endpoints under margin, and the nets in the clean-up's last markers
+$(BVJR)/8_eco_fix.inputs: $(BVJR)/8_eco_clean.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_clean.odb $(BVJR)/8_eco_clean_drc.rpt flow/bizerte_vjr/eco_fix.tcl flow/lib/eco_route.tcl \
+	  flow/lib/eco_sizing.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+
+$(BVJR)/8_eco_fix.odb: $(BVJR)/8_eco_fix.inputs
+	$(RUN_STAGE) eco_fix $(BVJR)/8_eco_fix.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_fix.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco_clean.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_clean.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_fix.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_fix.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl
