@@ -19,15 +19,23 @@
 # each endpoint that misses its margin, and routes those nets again together with every net
 # in a marker that the clean-up left. Only new and moved cells are legalised.
 #
+# The stage runs in two passes. Moving a clock buffer or a sink changes its registers'
+# latency, which only extraction after the route shows (run pass5f's first attempt: the
+# moved ids entry-4 buffer clocked its registers earlier and 3 scan paths out of them missed
+# hold by up to 17.6 ps at FF). The second pass reads the first pass's routed database
+# afresh and makes the same checks, which then find hold endpoints and the markers left.
+#
 # Steps run in sessions of their own, as in the ECO stage: extraction rewrites the wires that
 # it measures, so no session that extracts saves its database.
 
 source flow/bizerte_vjr/setup.tcl
 if {![info exists ::env(BVJR_FIX_STEP)]} {
-  foreach step {extract edit route report} {
-    exec env BVJR_FIX_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit [info script] \
+  foreach {pass step} {1 extract 1 edit 1 route 2 extract 2 edit 2 route 2 report} {
+    exec env BVJR_FIX_PASS=$pass BVJR_FIX_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit [info script] \
       >@ stdout 2>@ stderr
   }
+  file copy -force $build_dir/8_eco_fix_2.odb $build_dir/8_eco_fix.odb.tmp
+  file rename -force $build_dir/8_eco_fix.odb.tmp $build_dir/8_eco_fix.odb
   exit
 }
 source flow/lib/openroad.tcl
@@ -35,12 +43,26 @@ source flow/lib/eco_route.tcl
 source flow/lib/eco_sizing.tcl
 set clock_tree_built 1
 set step $::env(BVJR_FIX_STEP)
+set pass $::env(BVJR_FIX_PASS)
+# Each pass starts from the database and router markers that the one before it left
+if {$pass == 1} {
+  set start_odb $build_dir/8_eco_clean.odb
+  set start_markers $build_dir/8_eco_clean_drc.rpt
+} else {
+  set start_odb $build_dir/8_eco_fix_[expr {$pass - 1}].odb
+  set start_markers $build_dir/8_eco_fix_[expr {$pass - 1}]_drc.rpt
+}
+set prefix $build_dir/8_eco_fix_$pass
 
 # Targets, each below the sign-off limit by a margin for the reroute
 # Clock slew: the SDC's 60 ps, judged here at SS, the slowest corner.
 set clock_slew_target 55.0
-# Signal slew: Liberty's and the SDC's 0.32 ns at SS
-set signal_slew_target 290.0
+# Signal slew: Liberty's and the SDC's 0.32 ns at SS. A net under the limit is left alone:
+# run pass5f's first attempt split nets from 290 ps up, and a buffer on the far load of an
+# AO21x1 that drives a clock gate's enable cost that path 50 ps of setup.
+set signal_slew_target 305.0
+# A far load gets its buffer only where its worst path keeps this much setup at SS
+set split_setup_room 80.0
 # A clock sink farther than this from its leaf buffer loads the leaf with a wire of its own
 set far_sink_um 35.0
 # Loads farther than this from a slow net's driver, and beyond half its farthest load, get a
@@ -52,19 +74,53 @@ set hold_setup_room 40.0
 set hold_master BUFx2_ASAP7_75t_R
 
 if {$step eq "extract"} {
-  read_db $build_dir/8_eco_clean.odb
+  read_db $start_odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  file delete $build_dir/8_eco_fix_before.spef
-  write_spef $build_dir/8_eco_fix_before.spef
+  file delete ${prefix}_before.spef
+  write_spef ${prefix}_before.spef
   exit
 }
 
+# Route of the edited nets in the ECO stage's rounds (flow/lib/eco_route.tcl). The stall
+# stop applies only while more than $few_markers markers stand: run pass5f's first attempt
+# stopped at one end-of-line marker after round 11, before the rounds with higher costs.
+# (The loop is that of route_eco_rounds with this one change; that file is an input of the
+# global-route and ECO stages, so it is not changed here.)
+set few_markers 5
 if {$step eq "route"} {
-  open_stage $build_dir/8_eco_fix_edit.odb
-  set counts [route_eco_rounds $build_dir/8_eco_fix_drc.rpt 16]
-  puts "markers after the last ECO's route (round and markers: $counts)"
-  save_stage $build_dir/8_eco_fix.odb
+  open_stage ${prefix}_edit.odb
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] >= 2} { incr unrouted }
+  }
+  if {$unrouted == 0} {
+    puts "pass $pass: no net to route"
+    file copy -force $start_markers ${prefix}_drc.rpt
+    save_stage ${prefix}.odb
+    exit
+  }
+  set counts {}
+  retry_pin_access {
+    set counts {}
+    detailed_route -single_step_dr -output_drc ${prefix}_drc.rpt -verbose 1
+    dict for {round round_step} $eco_route_rounds {
+      set start [clock seconds]
+      drt::step_dr {*}$round_step
+      set markers [detailed_route_num_drvs]
+      lappend counts $round $markers
+      puts [format "pass %d routing round %d: %d markers, %d s" $pass $round $markers [expr {[clock seconds] - $start}]]
+      if {$markers == 0} break
+      if {[llength $counts] >= 8 && $markers > $few_markers && $markers > 0.9 * [lindex $counts end-6]} {
+        puts "pass $pass routing stalled: $markers markers, [lindex $counts end-6] three rounds before"
+        break
+      }
+    }
+    drt::step_end
+  }
+  puts "pass $pass: $unrouted nets routed, markers after each round: $counts"
+  save_stage ${prefix}.odb
   exit
 }
 
@@ -101,11 +157,11 @@ proc report_slews {file} {
 }
 
 if {$step eq "report"} {
-  open_stage $build_dir/8_eco_fix.odb
+  open_stage ${prefix}.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/8_eco_fix_after.spef
-  read_spef $build_dir/8_eco_fix_after.spef
+  write_spef ${prefix}_after.spef
+  read_spef ${prefix}_after.spef
   report_stage_timing $build_dir/8_eco_fix_timing.rpt
   report_slews $build_dir/8_eco_fix_slew.rpt
   exit
@@ -113,13 +169,14 @@ if {$step eq "report"} {
 
 if {$step ne "edit"} { error "BVJR_FIX_STEP is $step" }
 
-open_stage $build_dir/8_eco_clean.odb
+open_stage $start_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
-read_spef $build_dir/8_eco_fix_before.spef
-report_stage_timing $build_dir/8_eco_fix_before.rpt
-report_slews $build_dir/8_eco_fix_before_slew.rpt
+read_spef ${prefix}_before.spef
+puts "pass $pass on $start_odb"
+report_stage_timing ${prefix}_before.rpt
+report_slews ${prefix}_before_slew.rpt
 
 proc distance_um {a b} {
   lassign [centre_um $a] ax ay
@@ -213,7 +270,7 @@ foreach net [$block getNets] {
 }
 
 # Slow signal nets with a far group of loads
-set far_splits {}
+set split_candidates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set driver [net_cell_driver $net]
@@ -230,6 +287,22 @@ foreach net [$block getNets] {
   }
   if {![llength $far]} {
     puts [format "signal net %s: %.1f ps at SS with every load within %.1f um of its driver, left as it is" [$net getName] $slew $limit]
+    continue
+  }
+  lappend split_candidates [list $net $driver $far $slew $farthest]
+}
+# A path end lives only until the next path search, so each slack is read at once.
+set far_splits {}
+foreach candidate $split_candidates {
+  lassign $candidate net driver far slew farthest
+  set room 1e6
+  foreach load $far {
+    set ends [find_timing_paths -through [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] \
+      -path_delay max -scenes ss -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends]} { set room [expr {min($room, [[lindex $ends 0] slack] * 1e12)}] }
+  }
+  if {$room < $split_setup_room} {
+    puts [format "signal net %s: %.1f ps at SS, its far loads' paths keep %.1f ps of setup, no room for a buffer" [$net getName] $slew $room]
     continue
   }
   lappend far_splits [list $net $driver $far $slew $farthest]
@@ -348,18 +421,18 @@ set removed 0
 foreach name [dict keys $edited_nets] {
   incr removed [destroy_wire [$block findNet $name]]
 }
-global_route -end_incremental -congestion_report_file $build_dir/8_eco_fix_congestion.rpt
+global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
 
 # Nets in the clean-up's last markers lose their wires too and keep their guides.
 set marker_nets {}
-set report [open $build_dir/8_eco_clean_drc.rpt]
+set report [open $start_markers]
 while {[gets $report line] >= 0} {
   if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
   # Split on spaces, not as a Tcl list, which would take the backslashes out of escaped names
   foreach source [regexp -all -inline {\S+} $sources] {
     if {![regexp {^net:(.+)$} $source -> name]} continue
     set net [$block findNet $name]
-    if {$net eq "NULL"} { error "marker net $name of 8_eco_clean_drc.rpt is not in the block" }
+    if {$net eq "NULL"} { error "marker net $name of $start_markers is not in the block" }
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set marker_nets $name 1
   }
@@ -368,5 +441,5 @@ close $report
 foreach name [dict keys $marker_nets] {
   incr removed [destroy_wire [$block findNet $name]]
 }
-puts "$changed cells new or moved, [dict size $edited_nets] nets edited, [dict size $marker_nets] nets in the clean-up's markers, wires of $removed nets removed"
-save_stage $build_dir/8_eco_fix_edit.odb
+puts "$changed cells new or moved, [dict size $edited_nets] nets edited, [dict size $marker_nets] nets in the last markers, wires of $removed nets removed"
+save_stage ${prefix}_edit.odb
