@@ -19,7 +19,7 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco_fix.odb
+bvjr-eco: $(BVJR)/8_eco_last.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -69,9 +69,18 @@ $(BVJR)/8_eco_fix.inputs: $(BVJR)/8_eco_clean.odb FORCE
 $(BVJR)/8_eco_fix.odb: $(BVJR)/8_eco_fix.inputs
 	$(RUN_STAGE) eco_fix $(BVJR)/8_eco_fix.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_fix.tcl
 
+# Last step: chains of hold buffers where one was not enough, and end-of-line faults at
+# macro pins routed again round a temporary obstruction
+$(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_fix.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_fix.odb $(BVJR)/8_eco_fix_2_drc.rpt $(BVJR)/8_eco_fix_2_after.spef flow/bizerte_vjr/eco_last.tcl \
+	  flow/lib/eco_route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+
+$(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs
+	$(RUN_STAGE) eco_last $(BVJR)/8_eco_last.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_last.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco_fix.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_fix.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_last.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_last.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl
