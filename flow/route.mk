@@ -19,7 +19,7 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco_last.odb
+bvjr-eco: $(BVJR)/8_eco_hold.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -78,9 +78,17 @@ $(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_fix.odb FORCE
 $(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs
 	$(RUN_STAGE) eco_last $(BVJR)/8_eco_last.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_last.tcl
 
+# Hold after the last step: buffer chains at the endpoints that its clock changes left short
+$(BVJR)/8_eco_hold.inputs: $(BVJR)/8_eco_last.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_last.odb $(BVJR)/8_eco_last_drc.rpt $(BVJR)/8_eco_last_after.spef flow/bizerte_vjr/eco_hold.tcl \
+	  flow/lib/eco_route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+
+$(BVJR)/8_eco_hold.odb: $(BVJR)/8_eco_hold.inputs
+	$(RUN_STAGE) eco_hold $(BVJR)/8_eco_hold.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_hold.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco_last.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_last.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_hold.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_hold.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl
