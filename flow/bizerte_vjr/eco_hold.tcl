@@ -1,9 +1,9 @@
 # bizerte_vjr hold after the last ECO step
 #
-# Each ECO step that reroutes a clock net moves the latency of the registers below it by a
-# few ps. The last step's leaf sizing for port-register skew rerouted the clock net above the
-# release leaves, which also clocks the alloc bank 1 low macro, and left four endpoints from
-# -3.3 to -0.1 ps at FF on its extraction (run pass5f). This stage changes no clock net: it
+# Each ECO step that reroutes nets moves hold by a few ps: the last step's leaf sizing for
+# port-register skew (since taken out) rerouted the clock net above the release leaves and
+# the alloc bank 1 low macro and left four endpoints from -3.3 to -0.1 ps at FF on its
+# extraction (run pass5f). This stage changes no clock net: it
 # reads the last step's parasitics, puts a chain of buffers before each endpoint under the
 # 2 ps target at FF (one buffer per 10 ps lacking, where setup at SS keeps room for them),
 # routes the new nets, and extracts again for its report.

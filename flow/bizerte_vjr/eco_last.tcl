@@ -1,6 +1,11 @@
 # bizerte_vjr last ECO step: hold endpoints that one buffer did not mend, and end-of-line
 # faults at macro pins
 #
+# A step that sized the leaf buffers of late port registers up (BUFx12 to BUFx16f where a
+# leaf stood over 26 ps after the mean at SS) ran once in run pass5f and is taken out: it
+# rerouted the clock net above those leaves, and the project's skew check then read 35.7 ps
+# at SS and 32.1 ps at FF, against 31.9 and 28.2 ps before it.
+#
 # Hold: the last ECO's second pass puts one BUFx2 before each endpoint under its 2 ps target.
 # On run pass5f the two scan paths out of the ids FIFO's entry 4 (whose moved leaf buffer
 # clocks them earlier) stood at -17.6 and -15.7 ps, and one buffer each left -3.1 and
@@ -222,97 +227,6 @@ if {![llength $obstructions]} {
   puts "no end-of-line marker at a macro pin"
 }
 
-# Port-register skew: leaf buffers of port registers clocked late
-# The project's skew check holds each port register within 30 ps of the mean insertion delay
-# of all registers at SS. Run pass5f's last ECO took the latest (seven release output
-# registers) from 35.8 to 31.9 ps by moving a far sink off their leaf; a BUFx16f for that
-# leaf's BUFx12 gave 4 ps more in a trial on its sign-off parasitics. Here each leaf buffer
-# that clocks a port register more than $port_skew_target ps after the mean steps up one
-# size. Leaves are buffers that drive register clock pins only. As in the check, an arrival is
-# the capture side of a register's hold path at SS, and the mean is over every register of
-# clk (a first trial that took the mean over the leaves' registers alone read 452 ps for the
-# check's 476 ps, since gated registers behind clock gates were left out).
-set port_skew_target 26.0
-set leaf_steps {BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
-set unbudgeted_ports {clk pclk rst_n presetn scan_en scan_in* scan_out*}
-proc budgeted {ports} {
-  global unbudgeted_ports
-  lmap port $ports {
-    set name [get_full_name $port]
-    set skip 0
-    foreach pattern $unbudgeted_ports { if {[string match $pattern $name]} { set skip 1 } }
-    if {$skip} continue
-    set port
-  }
-}
-# Port registers as the project's skew check finds them: where a path from a budgeted input
-# ends, and where a path to a budgeted output starts
-set port_registers {}
-foreach path_end [find_timing_paths -from [budgeted [all_inputs]] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [$path_end pin]]] 1
-}
-foreach path_end [find_timing_paths -to [budgeted [all_outputs]] -path_delay max -group_path_count 1000000 \
-    -endpoint_path_count 16 -unique_paths_to_endpoint] {
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin is_register_clock]} {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-      break
-    }
-  }
-}
-puts "[dict size $port_registers] port registers"
-set leaf_delays {}
-set register_delays {}
-set weighted 0.0
-set counted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set registers {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
-    lappend registers [$iterm getInst]
-  }
-  if {!$leaf || $driver eq "" || ![llength $registers] || ![string match BUF* [[$driver getMaster] getName]]} continue
-  # One register's D pin gives the leaf's arrival
-  set ends [find_timing_paths -to [get_pins "[[lindex $registers 0] getName]/D"] -path_delay min -scenes ss \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} continue
-  set delay [expr {[[lindex $ends 0] target_clk_delay] * 1e12}]
-  set ports 0
-  foreach register $registers {
-    if {[dict exists $port_registers [get_full_name [get_cells [$register getName]]]]} { incr ports }
-  }
-  if {$ports} { lappend leaf_delays [list $driver $delay $ports [llength $registers]] }
-}
-foreach path_end [find_timing_paths -to [all_registers -clock [get_clocks clk] -data_pins] -path_delay min -scenes ss \
-    -group_path_count 10000000 -endpoint_path_count 1] {
-  set register [get_full_name [get_cells -of_objects [$path_end pin]]]
-  if {[dict exists $register_delays $register]} continue
-  dict set register_delays $register [expr {[$path_end target_clk_delay] * 1e12}]
-}
-dict for {register delay} $register_delays {
-  set weighted [expr {$weighted + $delay}]
-  incr counted
-}
-if {!$counted} { error "no register of clk with a timed hold path" }
-set mean [expr {$weighted / $counted}]
-set leaf_steps_done {}
-foreach entry $leaf_delays {
-  lassign $entry driver delay ports registers
-  if {$delay - $mean <= $port_skew_target} continue
-  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} [[$driver getMaster] getName] -> size flavour] || ![dict exists $leaf_steps $size]} {
-    puts [format "leaf %s: %.1f ps after the mean at SS, %s has no step" [$driver getName] [expr {$delay - $mean}] [[$driver getMaster] getName]]
-    continue
-  }
-  lappend leaf_steps_done [list $driver "[dict get $leaf_steps $size]$flavour" $delay $ports $registers]
-}
-puts [format "port-register skew: mean insertion delay %.1f ps at SS over %d registers, %d leaves of port registers, %d over %.0f ps after it" \
-  $mean $counted [llength $leaf_delays] [llength $leaf_steps_done] $port_skew_target]
-
 # Hold endpoints under the target at FF, with room at SS for their chain of buffers
 # A path end lives only until the next path search, so the endpoints are read first.
 set hold_ends {}
@@ -354,12 +268,6 @@ foreach inst [$block getInsts] {
 }
 set buffer_count 0
 global_route -start_incremental
-foreach entry $leaf_steps_done {
-  lassign $entry driver master delay ports registers
-  puts [format "leaf %s: %.1f ps at SS, %.1f ps after the mean, %d of its %d registers port registers, now %s" [$driver getName] \
-    $delay [expr {$delay - $mean}] $ports $registers $master]
-  if {![$driver swapMaster [[ord::get_db] findMaster $master]]} { error "swapMaster of [$driver getName] to $master failed" }
-}
 foreach entry $hold_pins {
   lassign $entry iterm slack setup count
   set net [$iterm getNet]
@@ -410,5 +318,5 @@ global_route -end_incremental -congestion_report_file $build_dir/8_eco_last_cong
 foreach name [dict keys $reroute] {
   incr removed [destroy_wire [$block findNet $name]]
 }
-puts "[llength $leaf_steps_done] leaf buffers stepped up, [llength $hold_pins] hold endpoints buffered, [llength $obstructions] obstructions, [dict size $reroute] nets in end-of-line markers, wires of $removed nets removed"
+puts "[llength $hold_pins] hold endpoints buffered, [llength $obstructions] obstructions, [dict size $reroute] nets in end-of-line markers, wires of $removed nets removed"
 save_stage $build_dir/8_eco_last_edit.odb
