@@ -61,9 +61,11 @@ are defined in the testbench document, section Runs.
        the west ones, against 30 ps allowed.
      - medium
      - The clock runs to the centre of the strip and splits into two balanced arms.
-     - the project's skew script on the first clock tree (run route-320): the spread across
-       the strip is 8.3 ps, but port registers lie up to 46.5 ps from the mean, over the
-       30 ps allowed, so this stays open; the sign-off clock check has not run
+     - the project's skew script on the first clock tree (run route-320: strip within
+       8.3 ps, port registers up to 46.5 ps from the mean) and on the routed and extracted
+       run pass5f: strip within 14.2 ps at SS, port registers within 28.2 ps at FF and
+       31.9 ps at SS, over the 30 ps aimed at on seven release output registers, so this
+       stays open; sign-off's clock check passes on run pass5f
    * - R7
      - The turned descriptor macros had no proven pin or supply access: R90 faces their
        pins south against the core edge, and their M4 supply strips run parallel to M5.
@@ -112,8 +114,9 @@ are defined in the testbench document, section Runs.
        flop stops the clock tree builder.
      - low
      - About 140 groups, 10.5 um apart; the flops are not ``dont_touch``.
-     - the project's spare script on the placed design: 2.33% of cell area, farthest point
-       13.1 um from a complete group; not yet run on a routed design
+     - the project's spare script on the placed design (2.33% of cell area, farthest point
+       13.1 um from a complete group) and on run pass5f's routed final database (2.23%,
+       13.67 um)
    * - S1
      - After a core reset alone, an engine still returns a verdict for a record sent
        before the reset. Slot 5 is given to a new descriptor that names the same engine,

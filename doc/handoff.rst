@@ -37,36 +37,38 @@ file and a ``SOURCE`` file that names the commit. Each holds:
 State of the hand-off
 ---------------------
 
-Nothing is handed over as signed off: ``make signoff`` has not given SIGNOFF PASS for A0, so
-A1 has no closed A0 to start from and release 1.0 is not made. The best A0 so far is run
-pass5c (run record ``runs/a0_pass5.rst``; the clone's last commit d609b72), and its folder
-was written with ``make a0-handoff`` to try the hand-off scripts (22 files).
+A0 is signed off: run pass5f gives SIGNOFF PASS for ``bizerte_vjr`` (run record
+``runs/a0_pass5f.rst``; ``make signoff`` in a clean clone of commit 5a4a75e moved on to
+commit 48d9509 before its last stages ran). Its folder was written with ``make a0-handoff``
+from that run's final database (22 files); the integration figures read from it are those
+of the integration notes.
 
-Signed off by run pass5c's sign-off (checks that pass): design, bench, coverage, mutants,
-gate-level simulation, equivalence, structure, crossings, placement, macros, grid, DRC (no
-marker in a non-stock class), LVS (no short or open), parasitics, corners, power (113.3 mW at
-TT on the workload), static IR drop (1.468% VDD, 1.460% VSS, limit 2%), SDC, constraints and
-exceptions, and setup (+3.2 ps at SS).
+Signed off for A0 by run pass5f's sign-off (27 checks pass, none open): design, bench,
+coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings,
+placement, macros, grid, routing (no fault), power (113.3 mW at TT on the workload), static
+IR drop (1.468%, limit 2%), DRC (no marker in a non-stock class), LVS (no short or open),
+corners, parasitics, setup (+3.0 ps at SS), hold (+1.9 ps at FF), clocks (clock-pin slew
+44.5 ps at TT against 60 ps; sign-off's port skew), electrical (no slew, capacitance or
+fanout miss), SDC, constraints, exceptions and goals.
 
-Open, with figures from run pass5c:
+Open for A0, with figures from run pass5f:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - hold at FF
-     - -0.003 ps on one endpoint, a scan input of the dlp dispatch FIFO
-   * - slew (0.32 ns)
-     - 12 pins over at SS, worst 0.445 ns
-   * - clock-pin slew (60 ps)
-     - 71.9 ps at TT (sign-off), 74.0 ps at SS (project check), 9 registers under one ids
-       FIFO clock gate
-   * - routing
-     - 2 M4 end-of-line faults between pins of the dlp store 0 macro
-   * - port-register skew, aimed at 30 ps
-     - 36.2 ps at SS, 29.9 ps at FF (project check)
-   * - A1
-     - run on run pass5c's database as a rehearsal (run record), not signed off
+   * - port-register skew, aimed at 30 ps (project check)
+     - 31.9 ps at SS on seven release output registers, 28.2 ps at FF
+   * - the flow's global-route gate
+     - missed in run pass5 (-19.7 ps setup, -12.1 ps hold at global route), so
+       ``make signoff`` exits with an error after a passing sign-off
+
+A1 is not signed off and its hand-off folder is not written from a signed-off A0: the change
+is being made again on run pass5f's database with the spare groups of the rehearsals
+(credit groups 247 and 246, +610.4 ps of setup in A0 and +620.8 ps estimated in A1;
+data-loss group 248, +233.2 and +185.8 ps), and its route and sign-off had not ended when
+this note was written. Its last complete run is the rehearsal on run pass5c
+(``runs/a0_pass5.rst``). Release 1.0 waits for it.
 
 ``signoff/pending`` lists each open item with its cause and the attempts made.

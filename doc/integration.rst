@@ -21,7 +21,7 @@ hand-off.
    * - item
      - value
    * - die outline, width x height
-     - 371.952 x 80.190 um (run pass5c, ``scripts/integration_figures.tcl`` on its final database)
+     - 371.952 x 80.190 um (run pass5f, ``scripts/integration_figures.tcl`` on its final database)
 
 ``make a0-views`` (and ``make a1-views`` for revision A1) writes the hand-off views of the
 final database into the build folder's ``views/``. They are the abstract LEF, the netlist,
@@ -33,7 +33,7 @@ Pins
 ----
 
 Every signal pin is on one of three edges. Nothing is placed on the east edge. The counts
-below were read from the final database of run pass5c and follow from the ports of the
+below were read from the final database of run pass5f (the same as run pass5c's: the last ECO stages move no pin or strap) and follow from the ports of the
 interface specification.
 
 .. list-table::
@@ -65,7 +65,7 @@ the edge and at least 1 um clear of the x-span of every macro, so the chip's eng
 should face its quarter. Within an engine's pins the dispatch pins come first from the west,
 with ``E_disp_ready`` and ``E_disp_valid`` in the middle of ``E_disp_data``, and then the
 verdict pins, with ``E_vrd_ready`` and ``E_vrd_valid`` in the middle of ``E_vrd_data``.
-In run pass5c the north pins stand at a median pitch of 0.384 um and never closer than
+In run pass5f the north pins stand at a median pitch of 0.384 um and never closer than
 0.096 um (two M5 tracks); the south and west pins stand at 0.096 um.
 The exact positions are those of the abstract LEF. Signals use M1 to M7 inside the block,
 so the chip can route over it on M8 and M9.
@@ -98,8 +98,9 @@ inside the block, so the chip needs no relation between them. Setup is timed at 
 
 The block builds its own clock trees from the two west pins. The port budgets count from
 the mean clock arrival at the block's registers, which the timing models carry. The
-registers next to the ports are aimed to lie within 30 ps of that mean: run pass5c has them
-within 36.2 ps at SS (the aim is missed and open) and 29.9 ps at FF.
+registers next to the ports are aimed to lie within 30 ps of that mean: run pass5f has them
+within 31.9 ps at SS (the aim is missed and open; sign-off's own port-skew check passes) and
+28.2 ps at FF.
 
 The ``func`` mode holds ``scan_en`` low. In the ``shift`` mode ``scan_en`` is high and
 both clocks run at 10 ns. There are 8 scan chains, 7 on ``clk`` (``scan_in[6:0]`` to
@@ -150,7 +151,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run from south to
 north. Each strap is 0.544 um wide, and each 10.8 um of pitch, from an offset of 2.0 um,
-holds one strap of each supply 0.4 um apart. Run pass5c has 34 straps of each supply.
+holds one strap of each supply 0.4 um apart. Run pass5f has 34 straps of each supply.
 
 The chip grid must meet every M7 strap of both supplies at least every 20 um along the
 strap, with the feed point centred on the strap. The block's static IR drop is limited to
@@ -218,7 +219,7 @@ expects to use for mirror copies in the traffic manager.
 Spare map
 ---------
 
-The block holds spare groups on a grid over the free core (in run pass5c 250 groups with
+The block holds spare groups on a grid over the free core (in run pass5f 250 groups with
 the four below, spare cells 2.23% of the cell area, every point within 13.67 um of a
 complete group), and four more that are placed before detailed placement beside the logic
 that A1 changes. Two stand beside the credit unit's stop test, one for each registered

@@ -251,9 +251,21 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - as run pass5
      - 55% after global route
      - ``a0_pass5.rst``
+   * - pass5f
+     - 320
+     - run pass5c's folder moved on to 48d9509: last ECO in two passes, last step (hold chains, end-of-line faults at macro pins), hold stage, fill, sign-off
+     - +3.0 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 0 at 0.25
+     - 0 faults at sign-off
+     - as run pass5, 39 in the last ECO stages
+     - 55% after global route
+     - ``a0_pass5f.rst``
 
-Slack is on placement or global-route parasitics except in runs pass1 and pass5, whose figures
-come from sign-off on extracted parasitics. Run pass1 finished detailed routing capped and not
+Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
+whose figures come from sign-off on extracted parasitics. Run pass5f is the first SIGNOFF PASS
+of A0. Run pass1 finished detailed routing capped and not
 converged; runs pass3 (``a0_pass3.rst``) and pass5 routed to no marker and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
 stacked trials stacked-1 to stacked-4 (specification, section Floorplan) are recorded
 elsewhere.

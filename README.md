@@ -8,39 +8,38 @@ traffic manager once its verdicts are in and it heads its order class, one descr
 and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock with a
 100 MHz APB clock, as one flat level with 14 SRAM macros.
 
-![routing layers M2 to M7 of run pass5c (clean clone of commit 5a4a75e moved on to d609b72 for its clean-up stage): setup met, open on routing (2 faults), hold, slew and clock slew](runs/layout_pass5.png)
+![routing layers M2 to M7 of run pass5f (clean clone of commit 5a4a75e moved on to 48d9509 for its last ECO stages): SIGNOFF PASS](runs/layout_pass5f.png)
 
-Nothing is signed off. Run pass5 (`runs/a0_pass5.rst`) is the whole flow again on a new
-machine, `make signoff` from a clean clone of commit 5a4a75e, moved on to later commits
-before each changed stage ran: placement and the clock tree repeated run pass3 exactly, the
-detailed route ended with no marker after round 18, the ECO stage repaired to margins,
-repaired slew by sizing and wire splits and sized clock drivers, and run pass5c (the same
-folder at commit d609b72) added the clean-up stage for the ECO's router markers. Its
-sign-off gives SIGNOFF FAIL: setup is met (+3.2 ps), routing fails on 2 end-of-line faults at
-a macro's pins, and hold (-0.003 ps, one endpoint), slew (12 pins) and clock slew (9 pins)
-are open; everything else passes. The table gives run pass5c's sign-off figures on
-extracted parasitics unless it names another run.
+Revision A0 is signed off: run pass5f gives SIGNOFF PASS for `bizerte_vjr` (27 checks
+passed, none open; `runs/a0_pass5f.rst`). It is `make signoff` from a clean clone of commit
+5a4a75e in its own build folder, moved on to later commits before each changed stage ran,
+last to commit 48d9509: run pass5's placement, clock tree, routes and ECO stage, run pass5c's
+clean-up, and run pass5f's last ECO stages. The project's own checks pass on its final
+database except the port-register skew at SS (31.9 ps against the 30 ps aimed at), and the
+flow's global-route gate is missed (run pass5). Revision A1 is not signed off: its change is being made again on run pass5f's database
+with the same spare groups, and its route and sign-off had not ended when this was written. The table gives run pass5f's
+sign-off figures on extracted parasitics unless it names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5c: +3.2 ps (`u_pick.after_last[54]` to `pick_slot[6]`); run pass5 before the clean-up -6.3 ps | met |
-| hold at FF | 8 ps uncertainty | run pass5c: -0.003 ps, 1 endpoint (`u_vrd_app.stage1_valid` to a dlp FIFO scan input), func and shift | open |
-| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5c: sign-off's check passes; the project's check 36.2 ps at SS (missed), 29.9 ps at FF; run pass3 24.2 and 14.0 ps | open on the 30 ps aim |
-| clock slew | 60 ps (SDC), at every corner | run pass5c: 71.9 ps at TT, 9 pins of the ids FIFO's entry 4 | open |
-| slew | 0.32 ns | run pass5c: 12 pins over at SS (worst 0.445 ns at `place8304/A`), 9 at TT, 8 at FF; run pass3 184 at SS | open |
+| core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | run pass5f: +3.0 ps | met |
+| hold at FF | 8 ps uncertainty | run pass5f: +1.9 ps (`u_slot_array.vrd_slot[34]` to a dlp FIFO register), func and shift | met |
+| clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | run pass5f: sign-off's check passes (31.9 ps); the project's check 31.9 ps at SS (missed), 28.2 ps at FF | open on the 30 ps aim |
+| clock slew | 60 ps (SDC), at every corner | run pass5f: 44.5 ps at TT; project's check 51.9 ps at SS, 43.7 ps at FF | met |
+| slew | 0.32 ns | run pass5f: no pin over at any corner (worst 0.302 ns at SS) | met |
 | throughput | one descriptor in and one release out per cycle | 100.0% (workload, one class, cover, varied cover) | met at RTL |
 | verdict to release, no contention | at most 9 cycles | 8 cycles (bench at 9a999cb) | met at RTL |
-| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,356 in run pass5c's final netlist | set |
+| slot count | 320 to 512, nearest to 50,000 cells | 320; 59,585 cells after synthesis, 68,404 in run pass5f's final netlist | set |
 | utilization | 52% at the start, spares included | run pass5: 52.7% placed | as planned |
 | die area | at most 29,830 um2 | 371.952 x 80.190 um, 29,827 um2 | met |
-| SLVT share | at most 35% of cells | run pass5c final: 1.17% | met |
-| spares | at least 2% of cell area, every point within 15 um of a group | run pass5c final: 2.23%, farthest point 13.67 um | met |
-| power | none set | run pass5c: 113.3 mW at TT on the workload | reported |
-| static IR drop | at most 2% per rail | run pass5c: 1.468% (VDD), 1.460% (VSS) | met |
+| SLVT share | at most 35% of cells | run pass5f final: 1.17% | met |
+| spares | at least 2% of cell area, every point within 15 um of a group | run pass5f final: 2.23%, farthest point 13.67 um | met |
+| power | none set | run pass5f: 113.3 mW at TT on the workload | reported |
+| static IR drop | at most 2% per rail | run pass5f: 1.468% (worst rail) | met |
 | mutants | 26 of 30 and 14 of 20 | 96.7% and 100% | met |
 | coverage | 90% of lines and branches | 100% of lines, 99.2% of branches | met |
-| DRC, LVS, antennas | no class beyond a stock block's | run pass5c: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
-| routing | no violation | run pass5c: 51 router markers after the clean-up (3,006 after the ECO stage); sign-off finds 2 M4 end-of-line keep-out faults between `rdata` pins of the dlp store 0 macro (x 297 um, y 48 and 52 um) | open |
+| DRC, LVS, antennas | no class beyond a stock block's | run pass5f: no marker in a non-stock class, no LVS short or open; the kit has no antenna rules | met |
+| routing | no violation | run pass5f: no fault at sign-off | met |
 
 ## Status
 
@@ -50,50 +49,38 @@ unit for finding G2 and the A1 rehearsal of run pass1.
 
 The flow at this commit places the stacked-column floorplan with the next-slot list at the
 west end of the order fence, routes globally at the platform's 0.25 adjustment, holds the mal
-and dlp dispatch units to their pins, and after detailed routing runs the ECO stage and a
-clean-up stage for the ECO's router markers.
+and dlp dispatch units to their pins, and after detailed routing runs the ECO stage, a
+clean-up of its router markers, the last ECO in two passes, a last step for hold and
+end-of-line faults at macro pins, and a hold stage.
 
 Closed in this round of work:
-- The whole flow rebuilt from the repository on a new machine (run pass5). Placement and the
-  clock tree repeated run pass3 to the digit; the detailed route ended with no marker again
-  (round 18, 89 minutes at 10 threads); global-route setup stands 18.2 ps better than
-  extracted at the median of the worst 100 paths (run pass3: 18.1 ps).
-- Slew repair on the routed database (`flow/lib/eco_sizing.tcl`): drivers step up one size,
-  and nets whose driver cannot step or did not gain get a buffer halfway to their loads.
-  Pins over 0.32 ns at SS fell from 184 (run pass3) to 13 (run pass5).
-- Clean-up of the ECO's router markers (`flow/bizerte_vjr/eco_clean.tcl`): the router's
-  rip-up rounds run again on the ECO's database. In run pass5c it took 3,006 markers to 51
-  and setup from -6.3 ps to +3.2 ps, met for the first time on a routed A0.
-- Hand-off: `make a0-handoff` and `make a1-handoff` gather each revision's netlist, layout,
-  parasitics, per-corner views (one corner a session), spare map, sign-off configuration and
-  integration notes with checksums, and stop on a missing file; the integration figures are
-  read from the final database (`scripts/integration_figures.tcl`). `make a1-signoff`
-  records its result.
+- A0 sign-off (run pass5f, SIGNOFF PASS). The last ECO (`flow/bizerte_vjr/eco_fix.tcl`)
+  moves clock sinks that stand far from their leaf, moves the ids FIFO entry-4 leaf buffer
+  to its registers (clock slew 71.9 to 44.5 ps at TT), buffers the far loads of slow nets
+  (12 slew pins to none) and mends hold, in two passes on fresh parasitics; the last step
+  (`flow/bizerte_vjr/eco_last.tcl`) closes the M4 gaps beside the dlp store 0 pins while the
+  two nets of the end-of-line fault are routed again (2 faults in run pass5c, none now);
+  the hold stage (`flow/bizerte_vjr/eco_hold.tcl`) found nothing left to buffer.
+- The project's clock-slew check passes (51.9 ps at SS, 43.7 ps at FF).
 
 Open:
-- A0 sign-off. Run pass5c meets setup (+3.2 ps) and misses hold by 0.003 ps (1 endpoint),
-  the slew limit at 12 pins, the clock's 60 ps slew at 9 pins of the ids FIFO's entry 4
-  (71.9 ps at TT) and routing at 2 end-of-line faults between pins of the dlp store 0 macro.
-  The ECO's reroute of 1,549 nets had left 3,006 router markers, and the clean-up stage took
-  them to 51 (stalled); before the clean-up setup was -6.3 ps and hold -1.5 ps.
-- Clock slew at the ids FIFO's entry-4 gate: a BUFx16f there gained 2 ps, so the gated net's
-  wire, not its driver, sets it; splitting that net is the next step.
-- Port-register skew at SS rose to 36.2 ps in run pass5c (35.8 ps before the clean-up) from
-  24.2 ps in run pass3 on the same clock tree; not traced yet.
+- The project's port-register skew aim of 30 ps at SS: 31.9 ps on seven release output
+  registers (36.2 ps in run pass5c). Three attempts are in `signoff/pending`; sizing their
+  leaf buffers up made it worse (35.7 ps) and was taken out.
 - The global-route gate misses timing (run pass5: -19.7 ps setup on the dlp dispatch ready,
   -12.1 ps hold), and the stage's repair does not repeat exactly at 8 threads (run pass3 had
-  -34.2 and -8.8 ps from the same inputs).
+  -34.2 and -8.8 ps from the same inputs); `make signoff` therefore exits with an error after
+  a passing sign-off.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
-- A1 on a closed A0, the hand-off folders of a signed-off A0 and release 1.0. A1 on run
-  pass5c's database (a rehearsal, since A0 is not closed) passes the frozen, equivalence,
-  routing, DRC and LVS checks, uses 4 spare gates and changes only routing layers in the
-  GDS; its hold (-0.007 ps), slew and clock slew carry A0's misses (run record).
+- A1 on the signed-off A0 (its route on run pass5f's database, the GDS comparison,
+  `make a1-signoff`, the A1 hand-off folder) and release 1.0. A1's last complete run is the
+  rehearsal on run pass5c (`runs/a0_pass5.rst`), whose A0 was not closed.
 - The items in `signoff/pending`.
 
 CI (`.ci/run`) passed on commit 7e5ae0b from a clean clone with an empty HOME, in 17 minutes
-(and on commits 90d0318, e0f7c05 and 5a4a75e). The later commits change documents and the
-pending list only.
+(and on commits 90d0318, e0f7c05 and 5a4a75e). The later commits change the stages after
+placement, documents and the pending list, which the test command does not run.
 
 ## Layout of the repository
 
@@ -130,7 +117,7 @@ the placed database and the project's own checks that need no clock tree.
 Other targets: `make model` (Murphi models, about 4 minutes), `make bvjr-place` and
 `make bvjr-report` (flow stages and reports), `make bvjr-cts`, `make bvjr-grt`,
 `make bvjr-route`, `make bvjr-eco` and `make bvjr-final` (clock tree, global and detailed
-routing, the ECO stage, fill and GDS), `make bvjr-picture` (layout picture of the GDS),
+routing, the ECO stages, fill and GDS), `make bvjr-picture` (layout picture of the GDS),
 `make a1-spares`, `make a1-eco`, `make a1-gds`, `make a1-checks` and `make a1-signoff`
 (revision A1), `make a0-views` and `make a1-views` (hand-off views), `make a0-handoff` and
 `make a1-handoff` (each revision's hand-off folder under `build/handoff/`, see the hand-off
