@@ -16,9 +16,10 @@ passed, none open; `runs/a0_pass5f.rst`). It is `make signoff` from a clean clon
 last to commit 48d9509: run pass5's placement, clock tree, routes and ECO stage, run pass5c's
 clean-up, and run pass5f's last ECO stages. The project's own checks pass on its final
 database except the port-register skew at SS (31.9 ps against the 30 ps aimed at), and the
-flow's global-route gate is missed (run pass5). Revision A1 is not signed off: its change is being made again on run pass5f's database
-with the same spare groups, and its route and sign-off had not ended when this was written. The table gives run pass5f's
-sign-off figures on extracted parasitics unless it names another run.
+flow's global-route gate is missed (run pass5). Revision A1 is not signed off: its change
+is being made again on run pass5f's database with the same spare groups, and its route and
+sign-off had not ended when this was written. The table gives run pass5f's sign-off figures
+on extracted parasitics unless it names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -78,9 +79,9 @@ Open:
   rehearsal on run pass5c (`runs/a0_pass5.rst`), whose A0 was not closed.
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit 7e5ae0b from a clean clone with an empty HOME, in 17 minutes
-(and on commits 90d0318, e0f7c05 and 5a4a75e). The later commits change the stages after
-placement, documents and the pending list, which the test command does not run.
+CI (`.ci/run`) passed on commit 115363d (run pass5f's documents) from a clean clone with an
+empty HOME, in 16 minutes (and on commits 7e5ae0b, 90d0318, e0f7c05 and 5a4a75e). Later
+commits change documents only.
 
 ## Layout of the repository
 
