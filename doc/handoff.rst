@@ -64,11 +64,20 @@ Open for A0, with figures from run pass5f:
      - missed in run pass5 (-19.7 ps setup, -12.1 ps hold at global route), so
        ``make signoff`` exits with an error after a passing sign-off
 
-A1 is not signed off and its hand-off folder is not written from a signed-off A0: the change
-is being made again on run pass5f's database with the spare groups of the rehearsals
-(credit groups 247 and 246, +610.4 ps of setup in A0 and +620.8 ps estimated in A1;
-data-loss group 248, +233.2 and +185.8 ps), and its route and sign-off had not ended when
-this note was written. Its last complete run is the rehearsal on run pass5c
-(``runs/a0_pass5.rst``). Release 1.0 waits for it.
+A1 is signed off: ``make a1-signoff`` (sign-off with ``--record``) in the same folder at
+the same commit, on the A1 database that ``eco/a1_eco.tcl`` made from run pass5f's, gives
+SIGNOFF PASS for ``bizerte_vjr_a1`` (28 checks passed, among them frozen, equivalence,
+routing, DRC, LVS, setup +3.0 ps and hold +1.9 ps). It uses 4 spare gates (2 for each change,
+limit 30) in spare groups 246, 247 and 248, and its GDS differs from A0's only on M2 to M5
+and vias, with no cell changed or moved. Its folder was written with ``make a1-handoff``
+(22 files).
+
+Release 1.0 is commit 48d9509, whose flow made both revisions' databases. The large files
+(GDS, DEF, SPEF, netlists, timing models) are rebuilt by the make targets above and are not
+in the repository; ``runs/handoff/a0`` and ``runs/handoff/a1`` hold each folder's
+``MANIFEST.sha256`` and ``SOURCE`` as written, with its spare map, integration figures and
+abstract. These copies were taken from the folders that ``scripts/handoff.sh`` wrote.
+
+Open for A1: the port-register skew aim at SS and the global-route gate, as for A0.
 
 ``signoff/pending`` lists each open item with its cause and the attempts made.

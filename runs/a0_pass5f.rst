@@ -1,5 +1,5 @@
-Run pass5f: the last ECO steps on run pass5c's database
-======================================================
+Run pass5f: the last ECO steps on run pass5c's database, and A1 on it
+=====================================================================
 
 Run pass5c (``a0_pass5.rst``) met setup on a routed A0 and left hold (-0.003 ps, one
 endpoint), 12 slew pins, 9 clock-slew pins, 2 end-of-line faults at the dlp store 0 macro's
@@ -142,6 +142,39 @@ misses (run pass5: -19.7 ps setup, -12.1 ps hold).
 
 Report excerpts (each stage's summary lines, routing rounds, the sign-off verdict and the
 project's checks) are in ``runs/reports/pass5f.txt``.
+
+A1 on run pass5f
+----------------
+
+In the same folder at the same commit, ``make a1-spares a1-eco a1-gds ECO_THREADS=4
+ECO_ROUTE_THREADS=6`` and then ``make -k a1-checks a1-spare-map a1-signoff`` (sign-off with
+``--record``), ``make a1-views`` and ``make a1-handoff`` ran on run pass5f's final database.
+
+- Spare choice on A0's extracted parasitics: credit groups 247 and 246, 2.1 um apart
+  (+610.4 ps of setup and +83.6 ps of hold in A0, +620.8 and +91.4 ps estimated in A1), and
+  data-loss group 248 (+233.2 and +39.9 ps in A0, +185.8 and +51.6 ps estimated), as in the
+  rehearsals.
+- The change rewired 19 nets through spares 246, 247 and 248. Its route, the router's own
+  schedule at 6 threads, left 20 markers after round 0, met DRT-1231 at
+  ``u_release.combine_data[141]$_DFF_P_/D`` in round 1 as in the rehearsal, removed the
+  wires of ``u_release.rule_id[6]``, started again and ended with 3 markers, 22 minutes for
+  its last start. On its extraction: setup +3.0 ps, hold +2.1 ps.
+- Gate count: 2 spare gates for the credit change (``spare_246_mux``, ``spare_247_mux``)
+  and 2 for the data-loss change (``spare_248_nand``, ``spare_248_nor``), limit 30 each.
+- GDS comparison of A0 and A1: differences on M2 (112 polygons), M3 (102), M4 (25) and M5
+  (1) and 305 via instances, all within x 128.4 to 138.6 um, y 18.0 to 23.4 um; 161,397
+  cell instances and 160 cells compared, none changed or moved.
+- Sign-off::
+
+     SIGNOFF PASS bizerte_vjr_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+  The frozen check passes (ports, clock tree, placement, base layers, pins and outline as
+  A0's) and equivalence with the patched RTL passes; setup +3.0 ps, hold +1.9 ps, clock
+  slew 44.5 ps at TT, no slew pin over, no routing fault, DRC and LVS clean, IR drop
+  1.468%, power 113.27 mW on A1's workload run.
+- ``make a1-views`` wrote the six timing models, one corner a session, and ``make
+  a1-handoff`` its folder (22 files); the manifests of both folders, the spare maps, the
+  integration figures and the abstracts are committed under ``runs/handoff/``.
 
 What was noticed and left
 -------------------------

@@ -26,15 +26,16 @@ bizerte_vjr_a1,bench_single_class_pct,100
 bizerte_vjr_a1,bench_throughput_pct,100
 bizerte_vjr_a1,bench_window_end_ns,16994.4
 bizerte_vjr_a1,bench_window_start_ns,7750.89
-bizerte_vjr_a1,cell_area_um2,9956.43
+bizerte_vjr_a1,cell_area_um2,9960.2
 bizerte_vjr_a1,core_area_um2,27892.2
 bizerte_vjr_a1,die_area_um2,29826.8
 bizerte_vjr_a1,excepted_endpoints,704
 bizerte_vjr_a1,exceptions,18
-bizerte_vjr_a1,hold_slack_ns,-7e-06
+bizerte_vjr_a1,hold_slack_ns,0.001948
 bizerte_vjr_a1,max_delays_ns,2.111
 bizerte_vjr_a1,period_ns,1.111
-bizerte_vjr_a1,setup_slack_ns,0.00318
+bizerte_vjr_a1,power_mw,113.275
+bizerte_vjr_a1,setup_slack_ns,0.00296
 bizerte_vjr_a1,synth_cells,59812
 bizerte_vjr_a1,timed_endpoints,48846
-bizerte_vjr_a1,wire_length_um,703646
+bizerte_vjr_a1,wire_length_um,703984

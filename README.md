@@ -16,10 +16,14 @@ passed, none open; `runs/a0_pass5f.rst`). It is `make signoff` from a clean clon
 last to commit 48d9509: run pass5's placement, clock tree, routes and ECO stage, run pass5c's
 clean-up, and run pass5f's last ECO stages. The project's own checks pass on its final
 database except the port-register skew at SS (31.9 ps against the 30 ps aimed at), and the
-flow's global-route gate is missed (run pass5). Revision A1 is not signed off: its change
-is being made again on run pass5f's database with the same spare groups, and its route and
-sign-off had not ended when this was written. The table gives run pass5f's sign-off figures
-on extracted parasitics unless it names another run.
+flow's global-route gate is missed (run pass5). Revision A1, made by `eco/a1_eco.tcl` on run
+pass5f's final database in the same folder at the same commit, gives SIGNOFF PASS for
+`bizerte_vjr_a1` (28 checks passed): 4 spare gates, and its GDS differs from A0's only on M2
+to M5 and vias, no cell changed. Release 1.0 is commit 48d9509: both revisions' figures here
+come from its flow (later commits change documents only), in a clone of 5a4a75e moved on to
+it by content stamps rather than one uninterrupted run. The table gives run pass5f's
+sign-off figures on extracted parasitics unless it names another run; A1's equal A0's but
+where the table says otherwise.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -63,6 +67,12 @@ Closed in this round of work:
   two nets of the end-of-line fault are routed again (2 faults in run pass5c, none now);
   the hold stage (`flow/bizerte_vjr/eco_hold.tcl`) found nothing left to buffer.
 - The project's clock-slew check passes (51.9 ps at SS, 43.7 ps at FF).
+- A1 on the signed-off A0 (run pass5f's record): SIGNOFF PASS for `bizerte_vjr_a1`, setup
+  +3.0 ps, hold +1.9 ps, equivalence with the patched RTL, frozen placement and clock tree;
+  2 spare gates for each change (limit 30); GDS differences on M2 (112 polygons), M3 (102),
+  M4 (25), M5 (1) and 305 vias, none inside a cell. Both hand-off folders were written
+  (`make a0-handoff`, `make a1-handoff`, 22 files each); their manifests, spare maps,
+  integration figures and abstracts are under `runs/handoff/`.
 
 Open:
 - The project's port-register skew aim of 30 ps at SS: 31.9 ps on seven release output
@@ -74,9 +84,6 @@ Open:
   a passing sign-off.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
-- A1 on the signed-off A0 (its route on run pass5f's database, the GDS comparison,
-  `make a1-signoff`, the A1 hand-off folder) and release 1.0. A1's last complete run is the
-  rehearsal on run pass5c (`runs/a0_pass5.rst`), whose A0 was not closed.
 - The items in `signoff/pending`.
 
 CI (`.ci/run`) passed on commit 115363d (run pass5f's documents) from a clean clone with an
@@ -95,7 +102,7 @@ commits change documents only.
 | `flow/` | Tcl flow library and the block's stage scripts, driven by `flow/flow.mk` |
 | `scripts/` | scan swap and stitch, spare groups, and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | runs table, run records, report excerpts and the layout picture |
+| `runs/` | runs table, run records, report excerpts, the layout picture and the hand-off manifests |
 | `tests/cases/` | bad inputs that the project's own checks must refuse |
 
 ## Tools
