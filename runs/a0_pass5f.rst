@@ -15,7 +15,7 @@ to the clean-up kept its inputs and did not run again (content stamps), so place
 tree, routes, the ECO stage and the clean-up are run pass5c's.
 
 Causes read on run pass5c's final database with sign-off's parasitics
---------------------------------------------------------------------
+---------------------------------------------------------------------
 
 - Clock slew: the leaf buffer of the ids FIFO's entry 4 (``clkbuf_3_6_0`` under that
   entry's gate) stands at x 82.3 um with the other entries' leaf buffers, 25 um east of the

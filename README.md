@@ -22,8 +22,8 @@ pass5f's final database in the same folder at the same commit, gives SIGNOFF PAS
 to M5 and vias, no cell changed. Release 1.0 is commit 48d9509: both revisions' figures here
 come from its flow (later commits change documents only), in a clone of 5a4a75e moved on to
 it by content stamps rather than one uninterrupted run. The table gives run pass5f's
-sign-off figures on extracted parasitics unless it names another run; A1's equal A0's but
-where the table says otherwise.
+sign-off figures on extracted parasitics unless it names another run; A1's sign-off gives
+the same setup, hold, slew, clock-slew, routing, DRC and IR figures, and 113.27 mW.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -88,7 +88,7 @@ Open:
 
 CI (`.ci/run`) passed on commit 115363d (run pass5f's documents) from a clean clone with an
 empty HOME, in 16 minutes (and on commits 7e5ae0b, 90d0318, e0f7c05 and 5a4a75e). Later
-commits change documents only.
+commits change documents and add the hand-off manifests only.
 
 ## Layout of the repository
 
