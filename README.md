@@ -86,9 +86,9 @@ Open:
   taken (design review record).
 - The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit 115363d (run pass5f's documents) from a clean clone with an
-empty HOME, in 16 minutes (and on commits 7e5ae0b, 90d0318, e0f7c05 and 5a4a75e). Later
-commits change documents and add the hand-off manifests only.
+CI (`.ci/run`) passed on commit be65898 (release 1.0's documents and hand-off manifests)
+from a clean clone with an empty HOME, in 17 minutes, and on commit 115363d (16 minutes);
+later commits change the README and the run record's wording only.
 
 ## Layout of the repository
 
