@@ -53,31 +53,14 @@ report_design_area
 global_route -allow_congestion -congestion_report_file $build_dir/5_report_congestion.rpt -verbose
 
 # Boxes of the placement, by kind, for the picture
-set out [open $build_dir/5_place_boxes.txt w]
-set die [$block getDieArea]
-puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-foreach inst [$block getInsts] {
+proc placement_kind {inst} {
+  global scan_flop
   set master [$inst getMaster]
-  set name [$inst getName]
-  if {[$master isBlock]} {
-    set kind macro
-  } elseif {[string match TAPCELL* [$master getName]]} {
-    set kind tap
-  } elseif {[string match spare_* $name]} {
-    set kind spare
-  } elseif {[string match ${scan_flop}_* [$master getName]]} {
-    set kind flop
-  } else {
-    set kind cell
-  }
-  set box [$inst getBBox]
-  puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {[$master isBlock]} { return macro }
+  if {[string match TAPCELL* [$master getName]]} { return tap }
+  if {[string match spare_* [$inst getName]]} { return spare }
+  if {[string match ${scan_flop}_* [$master getName]]} { return flop }
+  return cell
 }
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    puts $out "pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-  }
-}
-close $out
+source flow/lib/boxes.tcl
+write_boxes $block $build_dir/5_place_boxes.txt placement_kind
