@@ -6,7 +6,7 @@
 
 source flow/bizerte_vjr/setup.tcl
 source flow/lib/openroad.tcl
-source flow/lib/eco_route.tcl
+source flow/lib/eco.tcl
 set clock_tree_built 1
 
 set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)}]
@@ -382,6 +382,7 @@ if {$dry_run} {
   } else {
     error "give ECO_SPEF (ss=FILE ff=FILE) or ECO_PARASITICS=global_routing (or placement) for the dry run"
   }
+  read_sdc $func_sdc
 
   set rc [exec cat $platform_dir/setRC.tcl]
   if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc -> wire_r wire_c]} {
@@ -730,28 +731,16 @@ set route_options {}
 if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
   set route_options [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
 }
+# The register files' pin gaps stay closed during the route, as in A0's routes
+close_macro_pin_gaps $pin_gap_masters $pin_gap_layer $pin_gap_reach $pin_gap_stub $pin_gap_max
 route_eco -output_drc $out_dir/9_eco_drc.rpt -output_maze $out_dir/9_eco_maze.log {*}$route_options -verbose 1
+remove_obstructions
 check_antennas
 report_design_area
 
-write_verilog $out_dir/9_final.v
-write_def $out_dir/9_final.def
-save_stage $out_dir/9_final.odb
-
-# Timing on extracted parasitics
-# A failed report deletes the outputs, so that make runs the change again.
-set outputs [lmap suffix {odb v def} {file join $out_dir 9_final.$suffix}]
-if {[catch {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/9_final.spef
-  read_spef $out_dir/9_final.spef
-  report_stage_timing $out_dir/9_final_timing.rpt
+write_final $out_dir {
   foreach name {a1_credit_low_kept a1_credit_low_taken a1_dlp_enforce_n} {
     report_checks -path_delay max -scenes ss -through [get_nets $name] -digits 1 >> $out_dir/9_final_timing.rpt
     report_checks -path_delay min -scenes ff -through [get_nets $name] -digits 1 >> $out_dir/9_final_timing.rpt
   }
-} message]} {
-  file delete {*}$outputs
-  error "timing on extracted parasitics: $message"
 }

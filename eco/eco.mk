@@ -61,7 +61,7 @@ $(BVJR_A1)/spare_slack.tsv: $(BVJR_A0)/9_final.odb eco/a1_eco.tcl
 
 # Metal-only change
 $(BVJR_A1)/9_final.odb $(BVJR_A1)/9_final.v $(BVJR_A1)/9_final.def &: $(BVJR_A0)/9_final.odb $(BVJR_A1)/spare_slack.tsv eco/a1_eco.tcl \
-  flow/lib/eco_route.tcl
+  flow/lib/eco.tcl
 	mkdir -p $(BVJR_A1)
 	ECO_START=$(BVJR_A0)/9_final.odb ECO_OUT=$(BVJR_A1) ECO_SPARES=$(BVJR_A1)/spare_slack.tsv \
 	  ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
@@ -70,15 +70,10 @@ $(BVJR_A1)/9_final.odb $(BVJR_A1)/9_final.v $(BVJR_A1)/9_final.def &: $(BVJR_A0)
 # GDS
 # KLayout reads the technology file's LEF paths from the DEF's folder, so A1 has its own.
 $(BVJR_A1)/9_klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
-	mkdir -p $(BVJR_A1)
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(GDS_LEFS) --reference-dir $(BVJR_A1)
+	$(call klayout_tech,$(BVJR_A1))
 
-$(BVJR_A1)/9_final.gds: $(BVJR_A1)/9_final.def $(BVJR_A1)/9_klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(RUN_STAGE) gds $(BVJR_A1)/9_gds.log klayout -zz -rd design_name=bizerte_vjr \
-	  -rd in_def=$(BVJR_A1)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(BVJR_A1)/9_klayout.lyt -rd out_file=$(BVJR_A1)/9_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py
-	mv $(BVJR_A1)/9_final.tmp.gds $@
+$(BVJR_A1)/9_final.gds: $(BVJR_A1)/9_final.def $(BVJR_A1)/9_klayout.lyt flow/lib/gds_untimed.py
+	$(call stream_gds,$(BVJR_A1))
 
 # Spare maps and gate count
 $(BVJR_A1)/spare_map_a0.tsv: $(BVJR_A0)/9_final.odb scripts/spare_map.tcl

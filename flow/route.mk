@@ -19,12 +19,12 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco_hold.odb
+bvjr-eco: $(BVJR)/8_eco_3.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
 $(BVJR)/6_cts.inputs: $(BVJR)/5_place.odb FORCE
-	@$(STAMP) $@ $(BVJR)/5_place.odb flow/bizerte_vjr/clock.tcl constraints/bizerte_vjr_func.sdc \
+	@$(STAMP) $@ $(BVJR)/5_place.odb flow/bizerte_vjr/clock.tcl flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc \
 	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/6_cts.odb: $(BVJR)/6_cts.inputs
@@ -32,7 +32,7 @@ $(BVJR)/6_cts.odb: $(BVJR)/6_cts.inputs
 
 # Global route and repair on its parasitics
 $(BVJR)/7_grt.inputs: $(BVJR)/6_cts.odb FORCE
-	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl flow/lib/port_groups.tcl eco/a1_eco.tcl flow/lib/eco_route.tcl \
+	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl flow/lib/port_groups.tcl eco/a1_eco.tcl flow/lib/eco.tcl \
 	  constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/7_grt.odb: $(BVJR)/7_grt.inputs
@@ -40,55 +40,31 @@ $(BVJR)/7_grt.odb: $(BVJR)/7_grt.inputs
 
 # Detailed route from the saved global routes
 $(BVJR)/8_route.inputs: $(BVJR)/7_grt.odb FORCE
-	@$(STAMP) $@ $(BVJR)/7_grt.odb flow/bizerte_vjr/route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+	@$(STAMP) $@ $(BVJR)/7_grt.odb flow/bizerte_vjr/route.tcl flow/lib/eco.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
 	$(RUN_STAGE) route $(BVJR)/8_route.log $(DETAIL_OPENROAD) flow/bizerte_vjr/route.tcl
 
-# ECO on extracted parasitics and the last markers
-$(BVJR)/8_eco.inputs: $(BVJR)/8_route.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_route.odb flow/bizerte_vjr/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_sizing.tcl constraints/bizerte_vjr_func.sdc \
-	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
+# ECO passes on extracted parasitics: pass 1 repairs broadly, passes 2 and 3 mend what the
+# pass before left (flow/bizerte_vjr/eco.tcl)
+ECO_COMMON := flow/bizerte_vjr/eco.tcl flow/lib/eco.tcl constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc \
+  $(BVJR_COMMON)
 
-$(BVJR)/8_eco.odb: $(BVJR)/8_eco.inputs
-	$(RUN_STAGE) eco $(BVJR)/8_eco.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
+$(BVJR)/8_eco_1.inputs: $(BVJR)/8_route.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_route.odb $(BVJR)/8_route_drc.rpt $(ECO_COMMON)
 
-# Clean-up of the markers that the ECO's routing left
-$(BVJR)/8_eco_clean.inputs: $(BVJR)/8_eco.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco.odb $(BVJR)/8_eco_drc.rpt flow/bizerte_vjr/eco_clean.tcl flow/lib/eco_route.tcl $(BVJR_COMMON)
+$(BVJR)/8_eco_2.inputs: $(BVJR)/8_eco_1.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_1.odb $(BVJR)/8_eco_1_drc.rpt $(BVJR)/8_eco_1_after.spef $(ECO_COMMON)
 
-$(BVJR)/8_eco_clean.odb: $(BVJR)/8_eco_clean.inputs
-	$(RUN_STAGE) eco_clean $(BVJR)/8_eco_clean.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_clean.tcl
+$(BVJR)/8_eco_3.inputs: $(BVJR)/8_eco_2.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_2.odb $(BVJR)/8_eco_2_drc.rpt $(BVJR)/8_eco_2_after.spef $(ECO_COMMON)
 
-# Last ECO: far clock sinks, clock buffers away from their loads, far loads of slow nets,
-# hold endpoints under margin, and the nets in the clean-up's last markers
-$(BVJR)/8_eco_fix.inputs: $(BVJR)/8_eco_clean.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_clean.odb $(BVJR)/8_eco_clean_drc.rpt flow/bizerte_vjr/eco_fix.tcl flow/lib/eco_route.tcl \
-	  flow/lib/eco_sizing.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
-
-$(BVJR)/8_eco_fix.odb: $(BVJR)/8_eco_fix.inputs
-	$(RUN_STAGE) eco_fix $(BVJR)/8_eco_fix.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_fix.tcl
-
-# Last step: chains of hold buffers where one was not enough, and end-of-line faults at
-# macro pins routed again round a temporary obstruction
-$(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_fix.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_fix.odb $(BVJR)/8_eco_fix_2_drc.rpt $(BVJR)/8_eco_fix_2_after.spef flow/bizerte_vjr/eco_last.tcl \
-	  flow/lib/eco_route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
-
-$(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs
-	$(RUN_STAGE) eco_last $(BVJR)/8_eco_last.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_last.tcl
-
-# Hold after the last step: buffer chains at the endpoints that its clock changes left short
-$(BVJR)/8_eco_hold.inputs: $(BVJR)/8_eco_last.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_last.odb $(BVJR)/8_eco_last_drc.rpt $(BVJR)/8_eco_last_after.spef flow/bizerte_vjr/eco_hold.tcl \
-	  flow/lib/eco_route.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
-
-$(BVJR)/8_eco_hold.odb: $(BVJR)/8_eco_hold.inputs
-	$(RUN_STAGE) eco_hold $(BVJR)/8_eco_hold.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_hold.tcl
+$(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
+	BVJR_ECO_PASS=$* $(RUN_STAGE) eco_$* $(BVJR)/8_eco_$*.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
 
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco_hold.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_hold.odb flow/bizerte_vjr/finish.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_3.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_3.odb flow/bizerte_vjr/finish.tcl flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl
@@ -100,19 +76,39 @@ GDS_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/l
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram7_64x28,$(ASAP7)/lef/$(macro).lef)
 GDS_CELLS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# $(call klayout_tech,FOLDER) and $(call stream_gds,FOLDER): the technology file and the GDS
+# of the final DEF in a folder. KLayout takes the format from the file's suffix, so the
+# partial file ends in .gds too. The stream writer puts the time into the library and cell
+# headers, so the GDS is written again with zero time stamps, which makes a rebuild give the
+# same file.
+define klayout_tech
+mkdir -p $(1)
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt --output $(1)/9_klayout.lyt \
+  --lef-files $(GDS_LEFS) --reference-dir $(1)
+endef
+
+define stream_gds
+GDS_ALLOW_EMPTY='fake.*' $(RUN_STAGE) gds $(1)/9_gds.log klayout -zz -rd design_name=bizerte_vjr \
+  -rd in_def=$(1)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
+  -rd tech_file=$(1)/9_klayout.lyt -rd out_file=$(1)/9_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py
+klayout -zz -rd in_file=$(1)/9_final.tmp.gds -rd out_file=$(1)/9_final.untimed.gds -r flow/lib/gds_untimed.py
+mv $(1)/9_final.untimed.gds $(1)/9_final.gds
+rm $(1)/9_final.tmp.gds
+endef
+
 $(BVJR)/9_klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(GDS_LEFS) --reference-dir $(BVJR)
+	$(call klayout_tech,$(BVJR))
 
-# KLayout takes the format from the file's suffix, so the partial file ends in .gds too.
-$(BVJR)/9_final.gds: $(BVJR)/9_final.def $(BVJR)/9_klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(RUN_STAGE) gds $(BVJR)/9_gds.log klayout -zz -rd design_name=bizerte_vjr \
-	  -rd in_def=$(BVJR)/9_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
-	  -rd tech_file=$(BVJR)/9_klayout.lyt -rd out_file=$(BVJR)/9_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py
-	mv $(BVJR)/9_final.tmp.gds $@
+$(BVJR)/9_final.gds: $(BVJR)/9_final.def $(BVJR)/9_klayout.lyt flow/lib/gds_untimed.py
+	$(call stream_gds,$(BVJR))
 
-# Layout picture of the final GDS
-bvjr-picture: $(BVJR)/9_final.png
+# Pictures of the final block: cells by unit from the database, routing layers from the GDS
+bvjr-picture: $(BVJR)/9_final.png $(BVJR)/9_final_routing.png
 
-$(BVJR)/9_final.png: $(BVJR)/9_final.gds flow/lib/layout_picture.py
-	GDS=$< LYP=$(ASAP7)/KLayout/asap7.lyp PNG=$@ $(RUN_STAGE) picture $(BVJR)/9_picture.log klayout -zz -r flow/lib/layout_picture.py
+$(BVJR)/9_final.png: $(BVJR)/9_final.odb flow/lib/cell_boxes.tcl flow/lib/boxes.tcl flow/lib/units.tcl flow/lib/picture.py $(BVJR_COMMON)
+	ODB=$< BOXES=$(BVJR)/9_final_boxes.txt $(RUN_STAGE) cell_boxes $(BVJR)/9_cell_boxes.log $(ROUTE_OPENROAD) flow/lib/cell_boxes.tcl
+	BOXES=$(BVJR)/9_final_boxes.txt PNG=$@ $(RUN_STAGE) picture $(BVJR)/9_picture.log klayout -zz -r flow/lib/picture.py
+
+$(BVJR)/9_final_routing.png: $(BVJR)/9_final.gds flow/lib/layout_picture.py
+	GDS=$< LYP=$(ASAP7)/KLayout/asap7.lyp MACRO_LEFS="$(filter $(ASAP7)/lef/fake%,$(GDS_LEFS))" PNG=$@ \
+	  $(RUN_STAGE) routing_picture $(BVJR)/9_routing_picture.log klayout -zz -r flow/lib/layout_picture.py

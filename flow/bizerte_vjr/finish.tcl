@@ -3,7 +3,7 @@
 source flow/bizerte_vjr/setup.tcl
 source flow/lib/openroad.tcl
 set clock_tree_built 1
-open_stage $build_dir/8_eco_hold.odb
+open_stage $build_dir/8_eco_3.odb
 
 # Fill
 # The placer fills a gap only with cells of its neighbours' implant (DPL-0050 otherwise), so
@@ -19,23 +19,8 @@ global_connect
 check_placement -verbose
 
 report_design_area
-write_verilog $build_dir/9_final.v
-write_def $build_dir/9_final.def
-save_stage $build_dir/9_final.odb
-
-# Timing on extracted parasitics
-# Extraction comes after the save, so its results stay out of the database. A failed report
-# takes the outputs away again, so that make runs the stage once more.
-# The kit gives one set of extraction rules, so both corners take the same SPEF.
-set outputs [lmap suffix {odb v def} {file join $build_dir 9_final.$suffix}]
-if {[catch {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/9_final.spef
-  read_spef $build_dir/9_final.spef
-  report_stage_timing $build_dir/9_final_timing.rpt
+source flow/lib/port_groups.tcl
+write_final $build_dir {
   report_clock_skew
-} message]} {
-  file delete {*}$outputs
-  error "timing on extracted parasitics: $message"
+  report_port_group_skew $build_dir/9_final_port_skew.rpt
 }

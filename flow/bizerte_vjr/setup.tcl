@@ -112,3 +112,14 @@ set clock_fanout_reach 30
 set clock_repeater_distance 30
 # Slew in ps at the slow corner, with the platform's clock wire
 set clock_slew_target 58
+
+# Macro pin gaps, closed on M4 during each route
+# The register files' pins stand 144 nm apart with two tracks between them, and a wire on one
+# of those tracks near the edge breaks M4's end-of-line keep-out against the pin.
+set pin_gap_masters {fakeregfile_128x64}
+set pin_gap_layer M4
+set pin_gap_reach 0.2
+set pin_gap_stub 0.05
+set pin_gap_max 0.2
+# Gaps closed beside the pins in an end-of-line marker, after the route
+set pin_gap_spacing 0.024

@@ -127,3 +127,35 @@ proc report_stage_timing {report_file} {
   report_checks -path_delay max -scenes ss -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report_file
   report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report_file
 }
+
+# Extraction
+# Extraction rewrites the wires that it measures, and the rewrite can leave shorts and spacing
+# markers on a clean route, so no session that extracts saves its database.
+proc extract_to {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete $spef
+  write_spef $spef
+}
+
+# Final netlist, DEF and database in a folder, then timing on their extracted parasitics. A
+# failed report takes the outputs away again, so that make runs the stage once more. The
+# kit gives one set of extraction rules, so both corners take the same SPEF. extra is a
+# script for more reports, run at global level.
+proc write_final {folder {extra {}}} {
+  global func_sdc
+  write_verilog $folder/9_final.v
+  write_def $folder/9_final.def
+  save_stage $folder/9_final.odb
+  if {[catch {
+    extract_to $folder/9_final.spef
+    read_spef $folder/9_final.spef
+    read_sdc $func_sdc
+    report_stage_timing $folder/9_final_timing.rpt
+    uplevel #0 $extra
+  } message]} {
+    file delete {*}[lmap suffix {odb v def} {file join $folder 9_final.$suffix}]
+    error "timing on extracted parasitics: $message"
+  }
+}
