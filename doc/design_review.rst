@@ -275,8 +275,13 @@ a0-stag, and ran nothing. It found F1 to F5.
        between registers (G2), and the A1 dry run at global route gives the credit change
        +613.2 ps in run pass3a, against 87 ps lost on the loop in run pass1. The gate's setup
        and hold floors are still missed (run pass3a: -14.6 and -7.4 ps; runs pass3 and pass5,
-       from the same placement and clock tree, -34.2 and -8.8 ps against -19.7 and -12.1 ps,
-       so the stage's repair does not repeat exactly). Open.
+       from the same placement and clock tree, -34.2 and -8.8 ps against -19.7 and -12.1 ps;
+       run r10 repeats run pass3's figures on one machine under either command, so the two
+       differ by machine). Read cell by cell in run r10, the ready paths carry a hold buffer
+       on the port's own net, and every stage chose the budgets' reference register before
+       its parasitics stood; the clock and global-route stages now keep the ready nets from
+       repair, read the SDC after their estimates and repair hold to a margin
+       (``runs/a0_rel11_prep.rst``). Open until the release 1.1 run.
      - runs pass1, pass3a, pass3 and pass5 (``7_grt_gate.txt``, A1 dry run)
    * - F4
      - The order classes' gated head registers were clocked 93 ps early against a plain

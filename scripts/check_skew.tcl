@@ -117,13 +117,6 @@ foreach clock $clock_ports {
   if {![get_property [get_clocks $clock] is_propagated]} { fail "clock $clock is not propagated after reading $func_sdc" }
 }
 
-proc register_clock_pin {pin} {
-  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
-    if {[get_property $candidate is_register_clock]} { return $candidate }
-  }
-  return ""
-}
-
 proc location {pin} {
   global dbu
   set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
@@ -132,55 +125,30 @@ proc location {pin} {
 
 # Port registers
 # Every register that a path from a budgeted input ends at or a path to a budgeted output
-# starts from.
-set inputs {}
-set outputs {}
+# starts from, by port group (flow/lib/port_groups.tcl). The groups cover every port but
+# the unbudgeted ones.
+source flow/lib/port_groups.tcl
+set grouped {}
+foreach {group patterns} [port_group_list] {
+  lassign [port_group_ports $group $patterns] inputs outputs
+  foreach port [concat $inputs $outputs] { dict set grouped [get_full_name $port] 1 }
+}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   set skip 0
   foreach pattern $unbudgeted_ports {
     if {[string match $pattern $name]} { set skip 1 }
   }
-  if {$skip} continue
-  if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} continue
+  if {!$skip && ![dict exists $grouped $name]} { fail "budgeted port $name is in no port group" }
 }
+if {[catch {port_group_registers} group_registers]} { fail $group_registers }
 set port_registers {}
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-  set pin [register_clock_pin [$path_end pin]]
-  if {$pin eq ""} { fail "a path from an input ends at [get_full_name [$path_end pin]], which is no register" }
-  dict set port_registers [get_full_name $pin] $pin
-}
-foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 16 -unique_paths_to_endpoint] {
-  set found 0
-  foreach pin [[$path_end path] pins] {
-    if {[get_property $pin is_register_clock]} {
-      dict set port_registers [get_full_name $pin] $pin
-      set found 1
-      break
-    }
-  }
-  if {!$found} { fail "the path to [get_full_name [$path_end pin]] starts at no register" }
+dict for {group registers} $group_registers {
+  set port_registers [dict merge $port_registers $registers]
 }
 if {![dict size $port_registers]} { fail "no port registers found" }
-
-# Insertion delay at every register of a clock, per corner
-# The delay is the late arrival of the clock at the register, taken from the capture side of
-# its hold check at that corner. A register without a timed hold path has no figure.
-proc insertion_delays {clock corner} {
-  set registers {}
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    dict set registers [get_full_name $pin] 1
-  }
-  set delays {}
-  set ends [find_timing_paths -to [all_registers -clock [get_clocks $clock] -data_pins] -scenes $corner -path_delay min \
-    -group_path_count 10000000 -endpoint_path_count 1]
-  foreach path_end $ends {
-    set pin [[$path_end target_clk_path] pin]
-    if {![dict exists $registers [get_full_name $pin]]} continue
-    dict set delays [get_full_name $pin] [list $pin [expr {[$path_end target_clk_delay] * 1e12}]]
-  }
-  return $delays
-}
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -193,7 +161,7 @@ foreach clock $clock_ports {
   set registers [llength [all_registers -clock [get_clocks $clock] -clock_pins]]
   if {!$registers} { fail "no registers on $clock" }
   foreach corner {ss ff} {
-    set delays [insertion_delays $clock $corner]
+    set delays [register_insertion_delays $clock $corner]
     set all {}
     set ports {}
     set thirds {0 {} 1 {} 2 {}}
@@ -226,6 +194,18 @@ foreach clock $clock_ports {
     verdict port-skew-$clock-$corner [expr {$spread <= $port_skew_ps}] \
       [format "%d port registers from %.1f to %.1f ps (mean %.1f), at most %.1f ps from the mean of all registers (limit %.0f); earliest %s, latest %s" \
         [llength $ports] [lindex $early 0] [lindex $late 0] $port_mean $spread $port_skew_ps [lindex $early 1] [lindex $late 1]]
+    # Each group's registers against the same mean
+    dict for {group group_pins} $group_registers {
+      set values {}
+      foreach name [dict keys $group_pins] {
+        if {[dict exists $delays $name]} { lappend values [lindex [dict get $delays $name] 1] }
+      }
+      if {![llength $values]} continue
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts [format "  %s at %s, %-24s %4d registers from %.1f to %.1f ps, at most %.1f ps from the mean" $clock $corner $group \
+        [llength $values] $low $high [expr {max($high - $mean, $mean - $low)}]]
+    }
     set means {}
     foreach index {0 1 2} {
       set values [dict get $thirds $index]

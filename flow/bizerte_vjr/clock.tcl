@@ -314,9 +314,13 @@ detailed_placement
 check_placement -verbose
 
 # Constraints with the built tree
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks from the parasitics that stand when it is read, as sign-off does. Read before any
+# estimate, it picked a gated register by cell delays alone, 15 ps early at global route
+# (run r10), and every stage from here on reads it again once its parasitics stand.
 set ::clock_tree_built 1
-read_sdc $func_sdc
 estimate_parasitics -placement
+read_sdc $func_sdc
 report_stage_timing $build_dir/6_cts_pre_repair.rpt
 
 # Clock drivers sized for the checked wire
@@ -374,11 +378,236 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Port register leaves
+# The port budgets count from the mean clock arrival at the registers, and the registers next
+# to the ports are aimed within 30 ps of it. The builder's last branch buffers get the clock
+# over a 27 ps span, and a branch that also feeds a macro clock buffer reaches its far leaves
+# later still (run r10 at the clock tree: the release output registers east of the policy
+# macro 38 ps after the mean at SS). Port registers more than $port_skew_aim ps from the mean
+# move, by leaf, to a leaf buffer of their own at their centre. It is fed from the branch net
+# nearby, without a macro clock buffer, that gives them the arrival nearest the mean, tried in
+# turn on the placement estimate.
+source flow/lib/port_groups.tcl
+set port_skew_aim 12.0
+set port_parent_tries 4
+set port_parent_reach [expr {90 * $dbu}]
+set delays [register_insertion_delays clk ss]
+set arrivals [lmap entry [dict values $delays] {lindex $entry 1}]
+set clock_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [pin_location $iterm] }
+  }
+  return {}
+}
+
+# The clock gate above a clock net, or "root" for the ungated tree
+proc clock_gate_above {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return root }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { error "clock driver [$driver getName] has no input net" }
+    set net [$input getNet]
+  }
+}
+
+proc clock_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Off registers by leaf net
+set off_by_leaf {}
+dict for {group registers} [port_group_registers] {
+  dict for {name pin} $registers {
+    if {[get_full_name [get_property $pin clocks]] ne "clk" || ![dict exists $delays $name]} continue
+    set delay [lindex [dict get $delays $name] 1]
+    if {abs($delay - $clock_mean) <= $port_skew_aim} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set off_by_leaf [[$iterm getNet] getName] [$iterm getInst] $iterm
+  }
+}
+
+# Branch nets: the nets above the leaf buffers, without a macro clock buffer
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set register_loads 0
+  set other_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr register_loads
+    } else {
+      incr other_loads
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || !$register_loads || $other_loads} continue
+  set parent [[$driver findITerm A] getNet]
+  if {$parent eq "NULL" || [dict exists $branches [$parent getName]]} continue
+  set macro_branch 0
+  foreach iterm [$parent getITerms] {
+    if {[string match clkbuf_macro_* [[$iterm getInst] getName]]} { set macro_branch 1 }
+  }
+  set parent_driver [net_driver_location $parent]
+  if {!$macro_branch && [llength $parent_driver]} { dict set branches [$parent getName] [list {*}$parent_driver [clock_gate_above $parent]] }
+}
+
+# Each off leaf's registers go to a new leaf buffer at their centre, and the candidate
+# branches are tried in rounds, every new leaf on one of its candidates at once, with one
+# estimate a round, since a full estimate takes about 15 s.
+set leaf_master [[ord::get_db] findMaster $clock_buffer]
+set moves {}
+dict for {leaf registers} $off_by_leaf {
+  set iterms [dict values $registers]
+  lassign [centroid [dict keys $registers]] x y
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  # Only a branch under the same clock gate keeps the registers' function
+  set gate [clock_gate_above [$block findNet $leaf]]
+  set nearest {}
+  dict for {name branch} $branches {
+    lassign $branch branch_x branch_y branch_gate
+    if {$branch_gate eq $gate} { lappend nearest [list $name [expr {abs($branch_x - $x) + abs($branch_y - $y)}]] }
+  }
+  set tries {}
+  foreach entry [lrange [lsort -integer -index 1 $nearest] 0 $port_parent_tries-1] {
+    if {[lindex $entry 1] <= $port_parent_reach} { lappend tries [lindex $entry 0] }
+  }
+  if {![llength $tries]} continue
+  dict set moves $leaf [dict create iterms $iterms tries $tries x $x y $y before [clock_arrival $iterms] best "" \
+    best_off [expr {abs([clock_arrival $iterms] - $clock_mean)}]]
+}
+
+set count 0
+dict for {leaf move} $moves {
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_port_$count]
+  set leaf_net [odb::dbNet_create $block clkbuf_port_${count}_net]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf_net
+  lassign [off_macros [dict get $move x] [dict get $move y]] bx by
+  $buffer setLocation [expr {$bx - [$leaf_master getWidth] / 2}] [expr {$by - [$leaf_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm [dict get $move iterms] {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  dict set moves $leaf buffer $buffer
+  dict set moves $leaf net $leaf_net
+  incr count
+}
+
+# A branch takes one new leaf a round, so that each try sees the branch as it would alone.
+dict for {leaf move} $moves { dict set moves $leaf untried [dict get $move tries] }
+while 1 {
+  set used {}
+  set tried {}
+  dict for {leaf move} $moves {
+    foreach name [dict get $move untried] {
+      if {[dict exists $used $name]} continue
+      dict set used $name 1
+      dict set moves $leaf untried [lsearch -all -inline -not -exact [dict get $move untried] $name]
+      dict set moves $leaf trying $name
+      [[dict get $move buffer] findITerm A] connect [$block findNet $name]
+      lappend tried $leaf
+      break
+    }
+  }
+  if {![llength $tried]} break
+  estimate_parasitics -placement
+  foreach leaf $tried {
+    set move [dict get $moves $leaf]
+    set off [expr {abs([clock_arrival [dict get $move iterms]] - $clock_mean)}]
+    dict set moves $leaf offs [dict get $move trying] $off
+    [[dict get $move buffer] findITerm A] disconnect
+  }
+}
+
+# Each branch takes two new leaves at most, since those measured alone add up: eight on one
+# branch left their registers 30.7 ps from the mean (run t4). The leaves farthest off choose
+# first.
+set taken {}
+set order [lsort -real -decreasing -index 1 [lmap {leaf move} $moves {list $leaf [dict get $move best_off]}]]
+foreach entry $order {
+  set leaf [lindex $entry 0]
+  set move [dict get $moves $leaf]
+  if {![dict exists $move offs]} continue
+  foreach {name off} [lsort -real -stride 2 -index 1 [dict get $move offs]] {
+    if {$off >= [dict get $move best_off]} break
+    if {[dict exists $taken $name] && [dict get $taken $name] >= 2} continue
+    dict incr taken $name
+    dict set moves $leaf best $name
+    dict set moves $leaf best_off $off
+    break
+  }
+}
+
+set port_leaves 0
+dict for {leaf move} $moves {
+  set buffer [dict get $move buffer]
+  set before [expr {[dict get $move before] - $clock_mean}]
+  if {[dict get $move best] eq ""} {
+    foreach iterm [dict get $move iterms] {
+      $iterm disconnect
+      $iterm connect [$block findNet $leaf]
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy [dict get $move net]
+    puts [format "%d port registers on %s, %.1f ps from the mean at SS: no branch nearby does better" \
+      [llength [dict get $move iterms]] $leaf $before]
+    continue
+  }
+  [$buffer findITerm A] connect [$block findNet [dict get $move best]]
+  set old_net [$block findNet $leaf]
+  if {![llength [clock_loads $old_net]]} {
+    foreach iterm [$old_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $old_net
+  }
+  puts [format "%d port registers on %s, %.1f ps from the mean at SS: on %s under %s, %.1f ps" [llength [dict get $move iterms]] \
+    $leaf $before [$buffer getName] [dict get $move best] [dict get $move best_off]]
+  incr port_leaves
+}
+estimate_parasitics -placement
+set worst_off 0.0
+dict for {leaf move} $moves {
+  if {[dict get $move best] eq ""} continue
+  set worst_off [expr {max($worst_off, abs([clock_arrival [dict get $move iterms]] - $clock_mean))}]
+}
+puts [format "%d port register leaves, the farthest %.1f ps from the mean at SS with all of them in place" $port_leaves $worst_off]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+read_sdc $func_sdc
+
+# Dispatch ready inputs
+# Each ready input fans out to its dispatch FIFO's pointer and data registers, whose setup
+# paths carry the port's budget, and through two gates to its valid register, whose hold is
+# short. Hold repair put its buffer on the port's own net, ahead of them all, and setup at
+# the pointer then missed by 29 ps (run t3). With that net kept as it is, the buffer goes on
+# the short branch.
+foreach engine $engines {
+  [[$block findBTerm ${engine}_disp_ready] getNet] setDoNotTouch 1
+}
+
 # Repair in the functional mode
 # The SRAM inputs need about 50 ps of hold at every corner, so the hold repair adds buffers
-# in front of them.
+# in front of them. Hold is repaired to a margin here and to a larger one at global route,
+# since the block keeps 6 ps at FF for flat timing at the top. A 10 ps margin here took 7,052
+# buffers against 2,931 without one (runs t2 and r10).
+set hold_margin 5.0
 repair_design
-repair_timing -setup -hold -repair_tns 100 -max_utilization [expr {$max_repair_utilization * 100}]
+repair_timing -setup -hold -repair_tns 100 -hold_margin $hold_margin -max_utilization [expr {$max_repair_utilization * 100}]
 set func_hold_buffers [rsz::hold_buffer_count]
 
 # Hold in the shift mode
@@ -389,7 +618,7 @@ read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_stage_timing $build_dir/6_cts_shift_pre_repair.rpt
-repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {$max_repair_utilization * 100}]
 puts "hold buffers: $func_hold_buffers in func, [rsz::hold_buffer_count] in shift"
 
 detailed_placement
@@ -440,9 +669,9 @@ puts "clock_spaced on $ruled trunk and branch nets, $leaves leaf nets on the def
 estimate_parasitics -placement
 report_stage_timing $build_dir/6_cts_shift_timing.rpt
 read_sdc $func_sdc
-estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period
 report_stage_timing $build_dir/6_cts_timing.rpt
+report_port_group_skew $build_dir/6_cts_port_skew.rpt
 report_design_area
 save_stage $build_dir/6_cts.odb

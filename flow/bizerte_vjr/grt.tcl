@@ -32,6 +32,7 @@ close $summary
 puts "gcells with overflow at adjustment $route_adjustment: $overflow_gcells"
 
 estimate_parasitics -global_routing
+read_sdc $func_sdc
 report_stage_timing $build_dir/7_grt_pre_repair.rpt
 
 # Repair on the global routes
@@ -47,15 +48,19 @@ set setup_margin_ps [expr {[info exists ::env(BVJR_GRT_SETUP_MARGIN)] ? $::env(B
 if {![string is double -strict $setup_margin_ps] || $setup_margin_ps < 0} {
   error "BVJR_GRT_SETUP_MARGIN is '$setup_margin_ps', not a setup margin in ps of 0 or more"
 }
+# Hold aims 12 ps above zero: run r10's shift-mode repair reached +0.002 ps, and legalising
+# and routing its 40 buffers again left -8.8 ps at the policy macro's inputs.
+set hold_margin_ps 12.0
 repair_design
 foreach round {1 2} {
-  repair_timing -setup -hold -repair_tns 100 -setup_margin $setup_margin_ps \
+  repair_timing -setup -hold -repair_tns 100 -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -max_utilization [expr {$max_repair_utilization * 100}]
   detailed_placement
   check_placement -verbose
   global_connect
   global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_repair$round.rpt
   estimate_parasitics -global_routing
+  read_sdc $func_sdc
   puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
     [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
 }
@@ -66,14 +71,30 @@ foreach round {1 2} {
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
-repair_timing -hold -max_utilization [expr {$max_repair_utilization * 100}]
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {$max_repair_utilization * 100}]
 detailed_placement
 check_placement -verbose
 global_connect
 global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_shift.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_shift_timing.rpt
-read_sdc $func_sdc
+
+# Hold once more in both modes
+# Each round's legalisation and reroute take back part of the margin, so the few endpoints
+# that they leave under it are buffered again on the last routes.
+foreach sdc [list $func_sdc $shift_sdc] {
+  read_sdc $sdc
+  if {$sdc eq $shift_sdc} { unset_case_analysis [get_ports scan_en] }
+  repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {$max_repair_utilization * 100}]
+}
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_hold.rpt
+estimate_parasitics -global_routing
+read_sdc $shift_sdc
+unset_case_analysis [get_ports scan_en]
+puts [format "after the last hold round: hold %.1f ps at FF in shift" [worst_slack -min -scene ff]]
 
 # Antennas
 # The kit's technology LEF has no antenna rules and the platform no diode cell (GRT-0246), so
@@ -81,9 +102,11 @@ read_sdc $func_sdc
 # 15 minutes on one thread in run drt-trial, so the check waits for the detailed routes.
 
 estimate_parasitics -global_routing
+read_sdc $func_sdc
 report_stage_timing $build_dir/7_grt_timing.rpt
 source flow/lib/port_groups.tcl
 report_port_groups $build_dir/7_grt_ports.rpt
+report_port_group_skew $build_dir/7_grt_port_skew.rpt
 report_design_area
 save_stage $build_dir/7_grt.odb
 

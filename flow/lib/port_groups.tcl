@@ -1,9 +1,8 @@
-# Port groups against their external budgets
+# Port groups: their registers' skew and their paths against the external budgets
 
-proc report_port_groups {report_file} {
+# Port groups and their port patterns
+proc port_group_list {} {
   global engines
-
-  # Groups and their port patterns
   set groups [list "descriptors in" {desc_tvalid desc_tdata[*] desc_tready}]
   foreach engine $engines {
     lappend groups "dispatch data out $engine" [list ${engine}_disp_valid ${engine}_disp_data\[*\]]
@@ -18,19 +17,132 @@ proc report_port_groups {report_file} {
     lappend groups "verdict ready out $engine" [list ${engine}_vrd_ready]
   }
   lappend groups "release out" {rel_valid rel_data[*]} "credit in" rel_credit "APB in and out" apb_*
+  return $groups
+}
+
+# Inputs and outputs of a group, as {inputs outputs}
+proc port_group_ports {group patterns} {
+  set inputs {}
+  set outputs {}
+  foreach pattern $patterns {
+    set ports [get_ports -quiet $pattern]
+    if {![llength $ports]} { error "port group '$group': no port matches $pattern" }
+    foreach port $ports {
+      if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
+    }
+  }
+  list $inputs $outputs
+}
+
+proc register_clock_pin {pin} {
+  foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $candidate is_register_clock]} { return $candidate }
+  }
+  return ""
+}
+
+# Port registers of each group: every register that a path from one of its inputs ends at or
+# a path to one of its outputs starts from, as a dict from group to a dict from clock pin
+# name to pin
+proc port_group_registers {} {
+  set registers {}
+  foreach {group patterns} [port_group_list] {
+    lassign [port_group_ports $group $patterns] inputs outputs
+    set found {}
+    if {[llength $inputs]} {
+      foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [register_clock_pin [$path_end pin]]
+        if {$pin eq ""} { error "a path from an input of '$group' ends at [get_full_name [$path_end pin]], which is no register" }
+        dict set found [get_full_name $pin] $pin
+      }
+    }
+    if {[llength $outputs]} {
+      foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 1000000 -endpoint_path_count 16 \
+          -unique_paths_to_endpoint] {
+        set start ""
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin is_register_clock]} {
+            set start $pin
+            break
+          }
+        }
+        if {$start eq ""} { error "the path to [get_full_name [$path_end pin]] starts at no register" }
+        dict set found [get_full_name $start] $start
+      }
+    }
+    if {![dict size $found]} { error "port group '$group' has no port registers" }
+    dict set registers $group $found
+  }
+  return $registers
+}
+
+# Insertion delay in ps at every register of a clock at a scene: the late arrival of the clock
+# at the register, taken from the capture side of its hold check. A register without a timed
+# hold path has no figure.
+proc register_insertion_delays {clock scene} {
+  set registers {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set registers [get_full_name $pin] 1
+  }
+  set delays {}
+  foreach path_end [find_timing_paths -to [all_registers -clock [get_clocks $clock] -data_pins] -scenes $scene \
+      -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+    set pin [[$path_end target_clk_path] pin]
+    if {![dict exists $registers [get_full_name $pin]]} continue
+    dict set delays [get_full_name $pin] [list $pin [expr {[$path_end target_clk_delay] * 1e12}]]
+  }
+  return $delays
+}
+
+# Skew of each group's registers against the mean insertion delay of every register of their
+# clock, at SS and FF. Writes a table and returns the largest distance from the mean.
+proc report_port_group_skew {report_file} {
+  set groups [port_group_registers]
+  set lines {}
+  set worst 0.0
+  foreach scene {ss ff} {
+    set delays {}
+    set means {}
+    foreach clock {clk pclk} {
+      set clock_delays [register_insertion_delays $clock $scene]
+      set values [lmap entry [dict values $clock_delays] {lindex $entry 1}]
+      if {![llength $values]} { error "no timed register on $clock at $scene" }
+      dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set delays [dict merge $delays [dict map {name entry} $clock_delays {list $clock [lindex $entry 1]}]]
+    }
+    dict for {group registers} $groups {
+      set values {}
+      set clock ""
+      foreach name [dict keys $registers] {
+        if {![dict exists $delays $name]} { error "port register $name of '$group' has no timed hold path at $scene" }
+        lassign [dict get $delays $name] clock delay
+        lappend values [list $delay $name]
+      }
+      set values [lsort -real -index 0 $values]
+      set mean [dict get $means $clock]
+      lassign [lindex $values 0] early early_name
+      lassign [lindex $values end] late late_name
+      set spread [expr {max($late - $mean, $mean - $early)}]
+      if {$clock eq "clk"} { set worst [expr {max($worst, $spread)}] }
+      lappend lines [format "%-24s %-5s %-4s %5d %8.1f %8.1f %8.1f %7.1f  %s" $group $scene $clock [llength $values] $mean \
+        $early $late $spread [expr {$late - $mean > $mean - $early ? $late_name : $early_name}]]
+    }
+  }
+  set out [open $report_file w]
+  puts $out [format "%-24s %-5s %-4s %5s %8s %8s %8s %7s  %s" group scene clock regs mean_ps early_ps late_ps off_ps "farthest from the mean"]
+  foreach line $lines { puts $out $line }
+  close $out
+  puts [exec cat $report_file]
+  return $worst
+}
+
+proc report_port_groups {report_file} {
+  set groups [port_group_list]
 
   set lines {}
   set worst_paths {}
   foreach {group patterns} $groups {
-    set inputs {}
-    set outputs {}
-    foreach pattern $patterns {
-      set ports [get_ports -quiet $pattern]
-      if {![llength $ports]} { error "port group '$group': no port matches $pattern" }
-      foreach port $ports {
-        if {[get_property $port direction] eq "input"} { lappend inputs $port } else { lappend outputs $port }
-      }
-    }
+    lassign [port_group_ports $group $patterns] inputs outputs
 
     # Worst path and violators at each corner
     # A search frees the path ends of the one before, so each is read as it comes.

@@ -1,0 +1,138 @@
+Release 1.1 preparation: run r10 and the trials of the new clock, global-route and ECO stages
+==========================================================================================
+
+Release 1.0 (commit 48d9509) signs off both revisions but leaves the port-register skew at
+SS (31.9 ps against the 30 ps aimed at) and the global-route gate open, keeps 1.9 ps of hold
+at FF, and spreads its ECO over five stages. The runs below find the causes on this machine
+and try the fixes before the deciding run of release 1.1. Every trial ran on a copy of a
+database of run r10, in its own folder under ``/var/cache/bvjr-s27``, from a copy of the
+scripts taken when it started.
+
+Run r10: release 1.0's flow again
+---------------------------------
+
+Run r10 is a clean clone of commit 1bdd59c with an empty build folder, ``make bvjr-grt
+FLOW_THREADS=8 ROUTE_THREADS=8``. Placement and the clock tree repeat runs pass3 and pass5 to
+the digit (-4.7 and -13.9 ps after placement, +1.7 and -2.4 ps after the tree, 2,931 hold
+buffers). The global-route stage gives -34.2 ps of setup and -8.8 ps of hold, the figures of
+run pass3, not the -19.7 and -12.1 ps of run pass5.
+
+Run r10s is a copy of run r10's folder up to the clock tree, in a clean clone of the same
+commit, with ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` (stopped
+after the global-route stage). It gives -34.2 and -8.8 ps again, with the same figures after
+each repair round (-17.9 and -19.3 ps after round 1, -6.2 and -10.4 ps after round 2).
+
+So the stage repeats on one machine whichever command starts it, and the same thread
+counts, inputs and commands gave other figures on the machine of run pass5. This machine is
+an AMD EPYC of family 25, model 1 (AVX2, no AVX-512), and its ``openroad.bin`` has the SHA-256
+prefix 612d115f42d6b5f4 (OpenROAD 26Q2). The records of runs pass3 and pass5 do not name
+their machines' processors or tool builds, so which of the two differed is not known.
+
+The global-route gate at its cause
+----------------------------------
+
+Run r10's worst setup path at global route, read cell by cell (the pin of ``dlp_disp_ready``
+is at x 262.1 um on the north edge, and the 88 dlp dispatch output registers stand at x 244.7
+to 291.7 um, y 67.1 to 77.9 um):
+
+::
+
+   dlp_disp_ready (in)                    262.1, 80.1
+   hold15353/Y   BUFx2_ASAP7_75t_R        287.5, 75.2    62.6 ps
+   input10678/Y  BUFx4_ASAP7_75t_L        265.2, 77.6    57.2 ps
+   _080196_/Y    OAI21x1_ASAP7_75t_R      263.4, 67.9
+   place7341/Y   BUFx6f_ASAP7_75t_L       264.8, 69.3
+   place7340/Y   BUFx6f_ASAP7_75t_L       270.7, 75.5    20 loads
+   place7339/Y   BUFx2_ASAP7_75t_L        283.8, 71.4    12 loads, 76.9 ps
+   _080911_/Y    OR3x1_ASAP7_75t_R        278.9, 72.5    88.0 ps
+   dlp_disp_data[37]/D                    257.4, 77.4    slack -34.2 ps
+
+- The clock tree stage's hold repair put a BUFx2 on the port's own net, ahead of all 94
+  registers of the port, and legalisation left it 25 um east of the pin: 62.6 ps on every
+  setup path of the port. The hold that it mends is that of the short branch to
+  ``dlp_disp_valid`` (ready, input buffer, NOR2, OA211), whose clock comes 40 ps after the
+  input's reference at FF, 28 ps of it from the 5% derate on 280 ps of latency.
+- The SDC takes the port budgets from the register nearest the mean clock arrival, which its
+  helper finds with the parasitics that stand when it is read. Every stage read it at the
+  start, before any estimate, so the reference was chosen from cell delays alone; at global
+  route that reference (``u_order.g_class[35].second_slot_q[1]``, behind a clock gate) came
+  15 ps before the mean, and the stage's figures were 15 ps better on the ready paths than
+  sign-off's reading would be (-27.0 against -45.3 ps once read again on a fresh route).
+- The hold endpoints at -8.8 ps are the policy macro's write data inputs from
+  ``u_release.access_wdata``, whose clock comes 71 ps before the macro's at FF, and the ids
+  FIFO's scan inputs. The shift-mode repair reached +0.002 ps on its estimate; legalising and
+  routing its 40 buffers again took 8.8 ps of that back, and no margin covered it.
+
+The fixes, in the clock and global-route stages: each stage reads the SDC again once its
+parasitics stand; the ready ports' own nets are kept from repair, so that hold buffers go on
+the short branch; hold is repaired to 5 ps at the tree and 12 ps at global route, with a last
+hold round in both modes after the last reroute.
+
+Port-register skew at its cause
+-------------------------------
+
+On run r10's clock tree (placement estimate at SS), the last branch buffers of the register
+tree get the clock over 439 to 466 ps, and their registers' mean latencies lie from -14.5 to
++31.4 ps around the mean of all registers (521.0 ps). The branches that stand late are those
+of the centre (``clkbuf_5_16`` to ``clkbuf_5_22``), fed by level-4 buffers 45 to 57 um from
+their loads, and those with macro clock buffers on them (``clkbuf_5_28``, ``clkbuf_5_31``).
+The port groups per corner (the project's check, now with a line a group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS, farthest from the mean
+     - FF
+   * - descriptors in
+     - 20.3 ps (early, ``clkbuf_5_0``)
+     - 14.3 ps
+   * - dispatch data out and ready in, ids, mal, app
+     - 32.6 to 33.3 ps
+     - 30.1 to 32.1 ps
+   * - verdicts in, mal and app
+     - 33.1 and 30.6 ps
+     - 31.9 and 28.0 ps
+   * - release out
+     - 38.5 ps (``rel_data[141]``, ``[147]`` on ``clkbuf_5_28``, which also feeds the bank 1
+       low macro's buffer)
+     - 33.1 ps
+
+The clock stage now gives the port registers more than 12 ps from the mean leaves of their
+own: the registers of each such leaf move to a new leaf buffer at their centre, fed from one
+of the four nearest branch nets without a macro clock buffer and under the same clock gate,
+whichever gives them the arrival nearest the mean on the placement estimate.
+
+- Run t1 (4 threads) tried branches of any clock gate and hung ungated port registers on the
+  gated branches of the dispatch FIFOs; it was stopped, and a branch must now stand under the
+  registers' own gate.
+- Run t2 (4 threads) tried each leaf's candidates one at a time: 29 leaves in 31 minutes, 27
+  moved. Its run stopped with STA-0341 when the script it was reading was edited; trials now
+  run from copies of the scripts.
+- Run t3 (6 threads) tries every leaf on one candidate per round, one estimate a round, in
+  under two minutes, but a branch then took up to seven new leaves at once and most late
+  leaves found no better branch (19 moved). Run t4 allowed one new leaf a branch in each
+  round; the leaves measured alone added up on the branches that they chose, and the
+  farthest ended 30.7 ps from the mean with all in place. Each branch now takes two new
+  leaves at most.
+- Run t3's tree with the other fixes of the stage (the SDC read after the estimate, 10 ps of
+  hold margin): 7,052 hold buffers against 2,931, and setup -29.4 ps at
+  ``u_disp_dlp.read_pointer[2]``, behind a hold buffer on the ``dlp_disp_ready`` net again.
+  The margin at the tree is now 5 ps, and the ready nets are kept from repair.
+
+Macro pin gaps before detailed routing
+--------------------------------------
+
+Run t0 routed run r10's global route with one M4 obstruction over each gap between
+neighbouring register-file pins (0.2 um out from the edge, 24 nm from each pin). It had 52,861
+markers after round 0 and 17,417 after round 1, 3,363 of them metal spacing between an
+obstruction and a pin's own wire: an obstruction 60 nm tall counts as wide metal, which wants
+72 nm. It was stopped in round 2.
+
+Runs win-open, win-closed and win-ports route the west 60 um of run r10's clock tree (the ids
+store pair) with five rounds. With an obstruction one wire wide on each track between the
+pins, 50 nm short of the edge and 0.2 um long, the rounds leave 1 marker (a wire against the
+macro's own obstruction at ``u_vrd_ids.u_store0``), against 3 without the obstructions (that
+marker, and an end-of-line keep-out at ``u_vrd_ids.u_store1`` pin ``rdata_out[25]``). The first
+closed trial left that end-of-line marker too: it skipped the gaps beside unconnected pins,
+and every signal pin now counts.
