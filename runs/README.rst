@@ -262,6 +262,28 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - as run pass5, 39 in the last ECO stages
      - 55% after global route
      - ``a0_pass5f.rst``
+   * - r10
+     - 320
+     - clean clone of 1bdd59c (``make bvjr-grt``): release 1.0's flow to global route on this machine; copy r10s under ``make signoff`` alike
+     - -34.2 (global route)
+     - -198.2
+     - -8.8 (global route)
+     - 0 at 0.25
+     - not run
+     - 2,931 hold buffers at the tree
+     - 55% after global route
+     - ``a0_rel11_prep.rst``
+   * - t5, t7, t8
+     - 320
+     - run r10's placement at b7478ff: clock stage with port leaves (t5), global route with no, 4 ps and 12 ps of hold margin (t7, t8, t5)
+     - t7: +9.2, t8: -41.5 (global route)
+     - t8: -208.2
+     - t7: -3.2, t8: -4.6 (global route)
+     - 0 at 0.25
+     - not run
+     - 1,629 hold buffers at the tree
+     - 55% after the tree
+     - ``a0_rel11_prep.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics. Run pass5f is the first SIGNOFF PASS

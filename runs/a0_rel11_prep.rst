@@ -119,6 +119,62 @@ whichever gives them the arrival nearest the mean on the placement estimate.
   hold margin): 7,052 hold buffers against 2,931, and setup -29.4 ps at
   ``u_disp_dlp.read_pointer[2]``, behind a hold buffer on the ``dlp_disp_ready`` net again.
   The margin at the tree is now 5 ps, and the ready nets are kept from repair.
+- Run t5 (8 threads, the stage as committed in b7478ff): 19 leaves moved, the farthest 15.2 ps
+  from the mean with all in place; +1.6 ps of setup and +0.2 ps of hold at the end of the
+  stage, 1,629 hold buffers. Port groups on the stage's estimate:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - group
+       - SS
+       - FF
+     * - descriptors in
+       - 12.4 ps
+       - 7.7 ps
+     * - dispatch data out and ready in, dlp and app
+       - 16.3 and 16.6 ps
+       - 15.0 and 14.8 ps
+     * - verdicts in, dlp and app
+       - 16.4 and 16.2 ps
+       - 15.5 and 15.3 ps
+     * - release out
+       - 13.0 ps
+       - 16.1 ps
+     * - every other group
+       - 12.6 ps at most
+       - 13.3 ps at most
+
+Global route on run t5's tree
+-----------------------------
+
+- Run t5's own global route, with 12 ps of hold margin: the first hold repair found 3,642
+  endpoints, ran 40 minutes and added about 3,600 buffers (RSZ-0064, margin not reached), and
+  after its legalisation and reroute setup read -181.9 ps; after round 2, -277.1 ps, and
+  -194 ps of hold in shift mode after the shift round. It was stopped.
+- Run t7 (6 threads), no hold margin: first route without overflow; setup +9.2 ps and hold
+  -3.2 ps at the end (the gate misses on hold only), the dispatch ready groups at +23.1,
+  +129.8, +31.7 and +66.2 ps of setup against -18.2 to -34.2 ps in run r10, and the port
+  groups within 20.7 ps of the mean at SS and 19.5 ps at FF on the global routes (25.5 and
+  19.9 ps in run r10). A1 dry run: +615.2 and +269.1 ps estimated.
+- Run t8 (8 threads), 4 ps of hold margin: 354 and 327 hold endpoints in the two rounds,
+  -8.6 and -4.1 ps after round 2, then -41.5 ps of setup and -4.6 ps of hold after the shift
+  round and the last hold round, which have no setup repair after them.
+
+Each repair round routes the whole block again, not only the changed nets, and the worst
+paths move by tens of ps from one route to the next (run t8: +20.2 ps on the estimate before
+the reroute of round 1, -85.2 ps after it). The stage now repairs hold to zero, as in run
+t7; an incremental route of the changed nets is the next change.
+
+ECO passes
+----------
+
+Run t6 ran the three ECO passes on a 60 um window (the west end of run r10's tree, ports
+kept, routed in five rounds with the register files' gaps closed, 1 marker). Pass 1 extracted
+it (hold +5.0 ps at FF in both modes), put 14 hold buffers in, routed 29 nets with the gaps
+closed in rounds 0, 3, 4 and 5 (23, 2, 2, 0 markers), and saved; pass 2 read pass 1's
+extraction (hold +8.0 ps, no marker) and saved its start unchanged. The passes have not run
+on a whole routed block.
 
 Macro pin gaps before detailed routing
 --------------------------------------

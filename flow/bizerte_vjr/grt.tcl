@@ -48,9 +48,12 @@ set setup_margin_ps [expr {[info exists ::env(BVJR_GRT_SETUP_MARGIN)] ? $::env(B
 if {![string is double -strict $setup_margin_ps] || $setup_margin_ps < 0} {
   error "BVJR_GRT_SETUP_MARGIN is '$setup_margin_ps', not a setup margin in ps of 0 or more"
 }
-# Hold aims 12 ps above zero: run r10's shift-mode repair reached +0.002 ps, and legalising
-# and routing its 40 buffers again left -8.8 ps at the policy macro's inputs.
-set hold_margin_ps 12.0
+# Hold is repaired to zero here, and the ECO passes take it to 8 ps on the extracted
+# parasitics. A 12 ps margin found 3,642 endpoints, took 40 minutes a round and swung setup to
+# -277 ps after the reroute (run t5); 4 ps ended at -41.5 ps of setup and -4.6 ps of hold
+# (run t8), and without one it ended at +9.2 and -3.2 ps (run t7). Each round routes the whole block again,
+# which moves the worst paths by tens of ps.
+set hold_margin_ps 0.0
 repair_design
 foreach round {1 2} {
   repair_timing -setup -hold -repair_tns 100 -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \

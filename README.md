@@ -52,43 +52,60 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-The flow at this commit places the stacked-column floorplan with the next-slot list at the
-west end of the order fence, routes globally at the platform's 0.25 adjustment, holds the mal
-and dlp dispatch units to their pins, and after detailed routing runs the ECO stage, a
-clean-up of its router markers, the last ECO in two passes, a last step for hold and
-end-of-line faults at macro pins, and a hold stage.
+Release 1.0 is commit 48d9509 and is signed off for both revisions; the table above gives its
+figures (run pass5f). Its flow places the stacked-column floorplan with the next-slot list at
+the west end of the order fence, routes globally at the platform's 0.25 adjustment, holds the
+mal and dlp dispatch units to their pins, and after detailed routing runs five ECO stages.
 
-Closed in this round of work:
-- A0 sign-off (run pass5f, SIGNOFF PASS). The last ECO (`flow/bizerte_vjr/eco_fix.tcl`)
-  moves clock sinks that stand far from their leaf, moves the ids FIFO entry-4 leaf buffer
-  to its registers (clock slew 71.9 to 44.5 ps at TT), buffers the far loads of slow nets
-  (12 slew pins to none) and mends hold, in two passes on fresh parasitics; the last step
-  (`flow/bizerte_vjr/eco_last.tcl`) closes the M4 gaps beside the dlp store 0 pins while the
-  two nets of the end-of-line fault are routed again (2 faults in run pass5c, none now);
-  the hold stage (`flow/bizerte_vjr/eco_hold.tcl`) found nothing left to buffer.
-- The project's clock-slew check passes (51.9 ps at SS, 43.7 ps at FF).
-- A1 on the signed-off A0 (run pass5f's record): SIGNOFF PASS for `bizerte_vjr_a1`, setup
-  +3.0 ps, hold +1.9 ps, equivalence with the patched RTL, frozen placement and clock tree;
-  2 spare gates for each change (limit 30); GDS differences on M2 (112 polygons), M3 (102),
-  M4 (25), M5 (1) and 305 vias, none inside a cell. Both hand-off folders were written
-  (`make a0-handoff`, `make a1-handoff`, 22 files each); their manifests, spare maps,
-  integration figures and abstracts are under `runs/handoff/`.
+Release 1.1 is in preparation. The flow at this commit changes, at their causes
+(`runs/a0_rel11_prep.rst`):
+- Clock stage: port registers more than 12 ps from the mean clock arrival move, by leaf, to a
+  leaf buffer of their own fed from a nearby branch under the same clock gate that carries
+  no macro clock buffer, two new leaves a branch. On run t5's tree every port group lies
+  within 16.6 ps of the mean at SS and 16.1 ps at FF on the placement estimate. The skew is
+  reported per port group and corner at the tree, at global route, at the final stage and by
+  the project's skew check.
+- Every stage reads the SDC again once its parasitics stand, so that the port budgets count
+  from the register at the mean, as sign-off reads them; before, the reference was chosen from
+  cell delays and stood 15 ps early at global route (run r10).
+- The dispatch ready ports' own nets are kept from repair, since a hold buffer there cost the
+  dlp ready paths 62.6 ps (run r10). Hold is repaired to 5 ps at the tree and to zero at
+  global route, with a last hold round in both modes, and to 8 ps by the ECO passes. On run
+  t5's tree the global-route stage (run t7) meets the gate's setup floor (+9.2 ps; the
+  dispatch ready groups from +23.1 to +129.8 ps against -18.2 to -34.2 ps in run r10) and
+  misses its hold floor by 3.2 ps. Margins of 12 and 4 ps there made it worse (runs t5 and
+  t8), since each repair round routes the whole block again and moves the worst paths by
+  tens of ps.
+- One ECO library (`flow/lib/eco.tcl`) and three ECO passes (`flow/bizerte_vjr/eco.tcl`) in
+  place of the five ECO stages; the register files' M4 pin gaps are closed during every
+  route; the GDS is written with zero time stamps; the layout pictures are drawn anew
+  (cells by unit with named macros, and the routing layers). The picture above is still
+  release 1.0's; the new pictures come from the release 1.1 run's final database.
 
 Open:
-- The project's port-register skew aim of 30 ps at SS: 31.9 ps on seven release output
-  registers (36.2 ps in run pass5c). Three attempts are in `signoff/pending`; sizing their
-  leaf buffers up made it worse (35.7 ps) and was taken out.
-- The global-route gate misses timing (run pass5: -19.7 ps setup on the dlp dispatch ready,
-  -12.1 ps hold), and the stage's repair does not repeat exactly at 8 threads (run pass3 had
-  -34.2 and -8.8 ps from the same inputs); `make signoff` therefore exits with an error after
-  a passing sign-off.
+- The global-route gate's hold floor (run t7: -3.2 ps) and the noise of the stage's repair
+  rounds, which reroute the whole block; an incremental route of the changed nets is the
+  next change.
+- The release 1.1 run: one `make signoff` from a clean checkout of the release commit with the
+  lock compared, then A1, the views and both hand-off folders. It has not run yet. Only the
+  clock stage (run t5), the global-route stage (runs t7 and t8) and the ECO passes on a 60 um
+  window (run t6) have run on the new flow; their figures are estimates on placement or
+  global-route parasitics, not sign-off figures. A detailed route and the ECO passes of run
+  t7 were started at the end of this round of work and are not recorded.
+- Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
+  (31.9 ps, run pass5f), the global-route gate (run pass5), hold of 1.9 ps at FF, and the
+  items in `signoff/pending`.
+- The global-route stage repeats on one machine, whichever command starts it, and differs
+  between machines: run r10 and its copy under `make signoff` both gave run pass3's -34.2 ps
+  of setup and -8.8 ps of hold on this machine, where run pass5 gave -19.7 and -12.1 ps from
+  the same inputs and thread counts on another. The records of runs pass3 and pass5 do not
+  name their processors or tool builds.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
-- The items in `signoff/pending`.
 
-CI (`.ci/run`) passed on commit be65898 (release 1.0's documents and hand-off manifests)
-from a clean clone with an empty HOME, in 17 minutes, and on commit 115363d (16 minutes);
-later commits change the README and the run record's wording only.
+CI (`.ci/run`) passed on commit b7478ff (the new clock, global-route and ECO stages) from a
+clean clone with an empty HOME in 18 minutes, and on commit be65898 (release 1.0's documents
+and hand-off manifests) in 17 minutes.
 
 ## Layout of the repository
 
@@ -125,7 +142,8 @@ the placed database and the project's own checks that need no clock tree.
 Other targets: `make model` (Murphi models, about 4 minutes), `make bvjr-place` and
 `make bvjr-report` (flow stages and reports), `make bvjr-cts`, `make bvjr-grt`,
 `make bvjr-route`, `make bvjr-eco` and `make bvjr-final` (clock tree, global and detailed
-routing, the ECO stages, fill and GDS), `make bvjr-picture` (layout picture of the GDS),
+routing, the three ECO passes, fill and GDS), `make bvjr-picture` (cell picture of the final
+database and routing picture of the GDS),
 `make a1-spares`, `make a1-eco`, `make a1-gds`, `make a1-checks` and `make a1-signoff`
 (revision A1), `make a0-views` and `make a1-views` (hand-off views), `make a0-handoff` and
 `make a1-handoff` (each revision's hand-off folder under `build/handoff/`, see the hand-off
@@ -134,10 +152,11 @@ made with
 
     make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10
 
-as in run pass2. To end within a time budget, `ROUTE_END_ITER=N` caps detailed routing at
-round N, and `BVJR_ECO_ROUTE_END_ITER=N` in the environment caps the ECO stage's routing,
-which otherwise stops by itself when no marker is left, on a stall of three rounds or at
-round 16. `BVJR_ARRANGEMENT` (stacked by default, or staggered), `BVJR_NEXT_SLOT_LIST`,
+as in run pass2, on one machine: the global-route stage gave other figures on another
+machine at the same thread counts (runs pass5 and r10). To end within a time budget, `ROUTE_END_ITER=N` caps detailed routing at
+round N, and `BVJR_ECO_ROUTE_END_ITER=N` in the environment caps each ECO pass's routing,
+which otherwise stops by itself when no marker is left, on a stall of three rounds (with
+more than 5 markers) or at round 16. `BVJR_ARRANGEMENT` (stacked by default, or staggered), `BVJR_NEXT_SLOT_LIST`,
 `BVJR_GRT_ADJUSTMENT` (0.0 by default) and `BVJR_GRT_SETUP_MARGIN` (20 ps by default) are
 read from the environment for trials. `make credit-proof` runs the credit unit's
 equivalence proofs, and `tb/credit_bad_copies.sh -r a0` (after `make bench`, about 35
