@@ -161,10 +161,25 @@ Global route on run t5's tree
   -8.6 and -4.1 ps after round 2, then -41.5 ps of setup and -4.6 ps of hold after the shift
   round and the last hold round, which have no setup repair after them.
 
-Each repair round routes the whole block again, not only the changed nets, and the worst
-paths move by tens of ps from one route to the next (run t8: +20.2 ps on the estimate before
-the reroute of round 1, -85.2 ps after it). The stage now repairs hold to zero, as in run
-t7; an incremental route of the changed nets is the next change.
+Each repair round routed the whole block again, not only the changed nets, and the worst
+paths moved by tens of ps from one route to the next (run t8: +20.2 ps on the estimate before
+the reroute of round 1, -85.2 ps after it).
+
+- Run t9 (5 threads): run t7's stage with each round's reroute incremental
+  (``global_route -start_incremental`` before the repair, ``-end_incremental`` after the
+  legalisation). After round 1, -14.1 and -14.8 ps; after round 2, +20.1 and 0.0 ps; hold
+  0.0 ps in shift after the last hold round; no overflow. The gate passes::
+
+     repair setup margin 20.0 ps (BVJR_GRT_SETUP_MARGIN), setup 20.1 ps at SS, hold 0.0 ps at FF
+     A1 a1_credit on spare groups 247 246: A0 setup 604.6 ps at SS, hold 85.0 ps at FF; A1 estimate setup 613.9 ps, hold 92.5 ps
+     A1 a1_dlp on spare groups 248: A0 setup 284.7 ps at SS, hold 40.8 ps at FF; A1 estimate setup 237.7 ps, hold 52.0 ps
+     PASS
+
+  Dispatch ready groups: +31.5, +126.1, +22.5 and +62.4 ps of setup. Port groups within
+  22.5 ps of the mean at SS (release out) and 22.3 ps at FF on the global routes.
+
+The stage now routes incrementally. Runs t7 and t9 ran at 5 and 6 threads; at the README's 8
+threads the stage's figures will differ.
 
 ECO passes
 ----------
@@ -192,3 +207,13 @@ macro's own obstruction at ``u_vrd_ids.u_store0``), against 3 without the obstru
 marker, and an end-of-line keep-out at ``u_vrd_ids.u_store1`` pin ``rdata_out[25]``). The first
 closed trial left that end-of-line marker too: it skipped the gaps beside unconnected pins,
 and every signal pin now counts.
+
+Repeated code left
+------------------
+
+``duplicates`` over the tree pairs four places within ``flow/`` and ``eco/``, left as they are:
+the rows of the ECO rounds table in ``flow/lib/eco.tcl`` (data of one shape), the opening
+lines of the global-route and route stages (sources, database, dont-use list), the
+legalise-and-route lines after the shift-mode and last hold rounds in the global-route stage,
+and the legend and save lines of the two picture scripts, which KLayout runs as separate
+scripts with no shared module.

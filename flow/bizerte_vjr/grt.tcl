@@ -37,9 +37,12 @@ report_stage_timing $build_dir/7_grt_pre_repair.rpt
 
 # Repair on the global routes
 # In run drt-trial one round reached +0.2 ps, and legalising and rerouting its changes then
-# cost the pick loop 40 ps. A second round repairs on the rerouted nets. Each round routes the
-# whole block again: the incremental route stopped with GRT-0229 (an edge usage of 65535, a
-# counter wrapped below zero) on the staggered placement with clock rules.
+# cost the pick loop 40 ps. A second round repairs on the rerouted nets. Each round routes
+# only the nets that its changes touch (incremental global route): rerouting the whole block
+# moved the worst paths by tens of ps from one round to the next (run t8: +20.2 ps before the
+# reroute of round 1, -85.2 ps after it), and the incremental route ended the stage at +20.1
+# and 0.0 ps on the same tree (run t9). On the staggered placement with clock rules it had
+# stopped with GRT-0229 (an edge usage of 65535, a counter wrapped below zero).
 # Repair aims 20 ps above zero (BVJR_GRT_SETUP_MARGIN, ps), because setup on the extracted
 # parasitics of run pass1 came out 74 ps worse than on its global routes. 20 ps took the first
 # new-RTL trial from -19.8 to +7.1 ps; the margin is to follow the correlation measured on the
@@ -49,19 +52,19 @@ if {![string is double -strict $setup_margin_ps] || $setup_margin_ps < 0} {
   error "BVJR_GRT_SETUP_MARGIN is '$setup_margin_ps', not a setup margin in ps of 0 or more"
 }
 # Hold is repaired to zero here, and the ECO passes take it to 8 ps on the extracted
-# parasitics. A 12 ps margin found 3,642 endpoints, took 40 minutes a round and swung setup to
-# -277 ps after the reroute (run t5); 4 ps ended at -41.5 ps of setup and -4.6 ps of hold
-# (run t8), and without one it ended at +9.2 and -3.2 ps (run t7). Each round routes the whole block again,
-# which moves the worst paths by tens of ps.
+# parasitics. With whole-block reroutes, a 12 ps margin found 3,642 endpoints, took 40
+# minutes a round and swung setup to -277 ps (run t5), and 4 ps ended at -41.5 ps of setup
+# (run t8).
 set hold_margin_ps 0.0
 repair_design
 foreach round {1 2} {
+  global_route -start_incremental
   repair_timing -setup -hold -repair_tns 100 -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps \
     -max_utilization [expr {$max_repair_utilization * 100}]
   detailed_placement
   check_placement -verbose
   global_connect
-  global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_repair$round.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/7_congestion_repair$round.rpt
   estimate_parasitics -global_routing
   read_sdc $func_sdc
   puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
@@ -74,17 +77,19 @@ foreach round {1 2} {
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin_ps -max_utilization [expr {$max_repair_utilization * 100}]
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_shift.rpt
+global_route -end_incremental -congestion_report_file $build_dir/7_congestion_shift.rpt
 estimate_parasitics -global_routing
 report_stage_timing $build_dir/7_grt_shift_timing.rpt
 
 # Hold once more in both modes
 # Each round's legalisation and reroute take back part of the margin, so the few endpoints
 # that they leave under it are buffered again on the last routes.
+global_route -start_incremental
 foreach sdc [list $func_sdc $shift_sdc] {
   read_sdc $sdc
   if {$sdc eq $shift_sdc} { unset_case_analysis [get_ports scan_en] }
@@ -93,7 +98,7 @@ foreach sdc [list $func_sdc $shift_sdc] {
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -allow_congestion -congestion_report_file $build_dir/7_congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build_dir/7_congestion_hold.rpt
 estimate_parasitics -global_routing
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]

@@ -70,12 +70,12 @@ Release 1.1 is in preparation. The flow at this commit changes, at their causes
   cell delays and stood 15 ps early at global route (run r10).
 - The dispatch ready ports' own nets are kept from repair, since a hold buffer there cost the
   dlp ready paths 62.6 ps (run r10). Hold is repaired to 5 ps at the tree and to zero at
-  global route, with a last hold round in both modes, and to 8 ps by the ECO passes. On run
-  t5's tree the global-route stage (run t7) meets the gate's setup floor (+9.2 ps; the
-  dispatch ready groups from +23.1 to +129.8 ps against -18.2 to -34.2 ps in run r10) and
-  misses its hold floor by 3.2 ps. Margins of 12 and 4 ps there made it worse (runs t5 and
-  t8), since each repair round routes the whole block again and moves the worst paths by
-  tens of ps.
+  global route, with a last hold round in both modes, and to 8 ps by the ECO passes.
+- The global-route stage's repair rounds reroute only the nets that they change: whole-block
+  reroutes moved the worst paths by tens of ps a round (run t8). On run t5's tree the stage
+  then passes the gate (run t9, 5 threads: setup +20.1 ps, hold 0.0 ps, no overflow, A1 dry
+  run +613.9 and +237.7 ps; the dispatch ready groups from +22.5 to +126.1 ps against -18.2
+  to -34.2 ps in run r10).
 - One ECO library (`flow/lib/eco.tcl`) and three ECO passes (`flow/bizerte_vjr/eco.tcl`) in
   place of the five ECO stages; the register files' M4 pin gaps are closed during every
   route; the GDS is written with zero time stamps; the layout pictures are drawn anew
@@ -83,18 +83,16 @@ Release 1.1 is in preparation. The flow at this commit changes, at their causes
   release 1.0's; the new pictures come from the release 1.1 run's final database.
 
 Open:
-- The global-route gate's hold floor (run t7: -3.2 ps) and the noise of the stage's repair
-  rounds, which reroute the whole block; an incremental route of the changed nets is the
-  next change.
 - The release 1.1 run: one `make signoff` from a clean checkout of the release commit with the
   lock compared, then A1, the views and both hand-off folders. It has not run yet. Only the
-  clock stage (run t5), the global-route stage (runs t7 and t8) and the ECO passes on a 60 um
+  clock stage (run t5), the global-route stage (runs t7 to t9) and the ECO passes on a 60 um
   window (run t6) have run on the new flow; their figures are estimates on placement or
   global-route parasitics, not sign-off figures. A detailed route and the ECO passes of run
-  t7 were started at the end of this round of work and are not recorded.
+  t7 (whole-block reroutes) were started at the end of this round of work and are not
+  recorded.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
-  (31.9 ps, run pass5f), the global-route gate (run pass5), hold of 1.9 ps at FF, and the
-  items in `signoff/pending`.
+  (31.9 ps, run pass5f), the global-route gate (run pass5; run t9's pass is on a trial at 5
+  threads), hold of 1.9 ps at FF, and the items in `signoff/pending`.
 - The global-route stage repeats on one machine, whichever command starts it, and differs
   between machines: run r10 and its copy under `make signoff` both gave run pass3's -34.2 ps
   of setup and -8.8 ps of hold on this machine, where run pass5 gave -19.7 and -12.1 ps from
