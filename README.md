@@ -102,7 +102,8 @@ Open:
   taken (design review record).
 
 CI (`.ci/run`) passed on commit b7478ff (the new clock, global-route and ECO stages) from a
-clean clone with an empty HOME in 18 minutes, and on commit be65898 (release 1.0's documents
+clean clone with an empty HOME in 18 minutes (later commits change the global-route stage,
+which CI does not run, and documents), and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
 
 ## Layout of the repository
