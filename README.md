@@ -87,9 +87,10 @@ Open:
   lock compared, then A1, the views and both hand-off folders. It has not run yet. Only the
   clock stage (run t5), the global-route stage (runs t7 to t9) and the ECO passes on a 60 um
   window (run t6) have run on the new flow; their figures are estimates on placement or
-  global-route parasitics, not sign-off figures. A detailed route and the ECO passes of run
-  t7 (whole-block reroutes) were started at the end of this round of work and are not
-  recorded.
+  global-route parasitics, not sign-off figures. A `make signoff FLOW_THREADS=8
+  ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` of a clean clone of commit 8a3c1c3 was started at
+  the end of this round of work, with the lock folder beside it; none of its figures is
+  recorded here, and it resumes from its saved stages at that commit.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
   (31.9 ps, run pass5f), the global-route gate (run pass5; run t9's pass is on a trial at 5
   threads), hold of 1.9 ps at FF, and the items in `signoff/pending`.
