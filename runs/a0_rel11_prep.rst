@@ -217,3 +217,7 @@ lines of the global-route and route stages (sources, database, dont-use list), t
 legalise-and-route lines after the shift-mode and last hold rounds in the global-route stage,
 and the legend and save lines of the two picture scripts, which KLayout runs as separate
 scripts with no shared module.
+
+Report excerpts of these runs (gates, repair rounds, port skew per group, router markers, the
+ECO passes on the window) are in ``runs/reports/rel11_prep.txt``. No layout picture was made:
+no run reached a final database.
