@@ -102,9 +102,9 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit b7478ff (the new clock, global-route and ECO stages) from a
-clean clone with an empty HOME in 18 minutes (later commits change the global-route stage,
-which CI does not run, and documents), and on commit be65898 (release 1.0's documents
+CI (`.ci/run`) passed on commit dc44d22 from a clean clone with an empty HOME in 19 minutes
+(later commits change this README only), on commit b7478ff (the new clock, global-route and
+ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
 
 ## Layout of the repository
