@@ -425,12 +425,20 @@ proc report_slews {file clock_target signal_target} {
 
 # Hold
 # Endpoints under target at FF in the mode loaded, as {pin_name slack}. A path end lives only
-# until the next path search, so the endpoints are read first.
+# until the next path search, so the endpoints are read first. find_timing_paths takes
+# -slack_max in the user's time unit, the SDC's ps, and a path end gives its slack in seconds.
+# Given the target in seconds, the search returned only the endpoints below zero (release 1.1
+# run, ECO pass 2: two endpoints buffered, hold 0.1 ps afterwards against the 8 ps target), so
+# an empty list with the worst hold under the target stops the pass.
 proc hold_ends {target} {
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$target * 1e-12}] \
-      -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max $target \
+      -group_path_count 100000 -endpoint_path_count 1] {
     lappend ends [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}]]
+  }
+  set worst [worst_slack -min -scene ff]
+  if {![llength $ends] && $worst < $target} {
+    error [format "hold_ends: no endpoint under %.1f ps found, while the worst hold at FF is %.2f ps" $target $worst]
   }
   return $ends
 }

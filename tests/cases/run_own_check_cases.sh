@@ -56,6 +56,11 @@ for name in half_removed east_removed; do
   expect spares_$name "$pattern" $status "$work/spares_$name.log"
 done
 
+# ECO library: the hold search must count every endpoint under its target, and refuse an
+# empty search while hold lies under it (tests/cases/eco_hold_ends.tcl)
+CHECK_ODB="$placed" $openroad tests/cases/eco_hold_ends.tcl > "$work/eco_hold_ends.log" 2>&1
+expect eco_hold_ends '^FAIL eco-hold-ends: hold_ends: no endpoint under' $? "$work/eco_hold_ends.log"
+
 # Threshold voltages
 if build vt_slvt_swap tests/cases/vt_slvt_swap.tcl CHECK_ODB="$placed" CASE_ODB="$work/vt_slvt_swap.odb"; then
   CHECK_ODB="$work/vt_slvt_swap.odb" $openroad scripts/check_vt.tcl > "$work/vt_slvt_swap.log" 2>&1

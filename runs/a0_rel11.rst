@@ -1,0 +1,83 @@
+Release 1.1: the deciding runs
+==============================
+
+Each run below is ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in
+a clean clone of one commit, with its build folder linked to an empty folder under
+``/var/cache`` and the locked limits' folder beside the clone, so that sign-off compares the
+lock. The machine is the one of run r10 (AMD EPYC family 25 model 1, ``openroad.bin``
+SHA-256 prefix 612d115f42d6b5f4). Slack is on the stage's own parasitics: placement or
+global-route estimates up to global route, the flow's extraction after detailed routing.
+
+Run rel11a: commit 8a3c1c3, stopped in ECO pass 2
+-------------------------------------------------
+
+Started on 2026-12-26 at 19:56, stopped by the end of that session in the clock stage, and
+resumed at the same commit from its saved placement at 20:40 the next session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis to detailed placement
+     - 905 s
+     - placed database byte for byte that of run t5
+   * - clock tree
+     - 1,478 s
+     - database byte for byte that of run t5; setup +1.6 ps, hold +0.2 ps, 1,629 hold
+       buffers
+   * - global route
+     - 1,590 s
+     - database byte for byte that of run t9 (5 threads there, 8 here); no overflow; setup
+       +20.1 ps, hold 0.0 ps; gate PASS; A1 dry run +613.9 and +237.7 ps; port groups within
+       22.5 ps of the mean at SS (release out, ``rel_data[142]``) and 22.3 ps at FF (ids
+       dispatch)
+   * - detailed route
+     - 5,748 s
+     - markers 51,050, 14,752, 12,779, 1,228, 176, 104, 52, 39, 39, 4, 4, 1, 1, 0; for 57
+       minutes a second route of the same database at 5 threads shared the machine, with the
+       same counts round by round
+   * - ECO pass 1
+     - 4,862 s
+     - see below
+   * - ECO pass 2
+     - stopped
+     - see below
+
+ECO pass 1 began, on the flow's extraction of the detailed route, at setup -32.0 ps
+(``u_vrd_ids.vrd_accept``; 38 endpoints), hold -6.5 ps at FF in both modes, 56 nets over the
+slew targets and 5 clock sinks more than 35 um from their leaf. Its edits (setup repair by
+Vt swap, sizing, pin swap and cloning; 50 drivers stepped up or nets split for slew; the
+far sinks moved to a nearer leaf and one clock buffer moved to its loads; hold repair to
+8 ps) changed or added 1,826 cells and gave +11.9 ps of setup and +8.0 ps of hold on the
+start's parasitics. Routing the 3,572 changed nets left 7,021 markers after its first round
+and none after round 13. The pass's own extraction of the result then read setup -11.6 ps
+and hold -3.3 ps: the reroute took back 23.5 ps of setup and 11.3 ps of hold.
+
+- The worst setup paths run from the ``dlp_disp_ready`` port to the dlp dispatch output
+  registers (``dlp_disp_data[30]``, eight endpoints under zero). Their common part holds a
+  hold buffer from an earlier stage, ``hold14934`` (BUFx2, 64.1 ps), on the output of the
+  OAI21 that the port's input buffer drives. The ready port's own net is kept from repair
+  since run r10, so the hold repair of the clock or global-route stage put the buffer one
+  net further, where it still delays all the port's registers.
+- The worst hold endpoints are the ids dispatch FIFO's scan inputs.
+
+ECO pass 2 chained two endpoints and reached 0.1 ps of hold on its estimate against the
+8 ps target. The search for endpoints under the target (``hold_ends`` in the ECO library)
+gave ``find_timing_paths`` its target in seconds, while the command reads ``-slack_max`` in
+the SDC's unit, ps; so it found only the endpoints below zero, and passes 2 and 3 could never
+raise hold above zero. Run t6 had not shown it: its pass 1 reached the target and its pass 2
+had nothing to mend. The run was stopped there, since its passes 2 and 3 could not reach the
+hold margin that release 1.1 needs.
+
+The search now takes the target in ps and stops with an error when it finds no endpoint
+while the worst hold lies under the target. Its case (``tests/cases/eco_hold_ends.tcl``, in
+``make check-cases``) counts the endpoints under a target 10 ps above the worst hold on the
+placed database from each endpoint's own slack: on this run's placement 464 endpoints,
+254 of them at or above zero, all found by the corrected search, and 210, those below zero,
+by the search as it stood; then, with the path search made to return nothing, the search
+must stop with its error, which it does.
+
+Since the ECO library is an input of the global-route, detailed-route and ECO stages, the
+correction starts a new run at its commit.
