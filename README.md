@@ -83,17 +83,23 @@ Release 1.1 is in preparation. The flow at this commit changes, at their causes
   release 1.0's; the new pictures come from the release 1.1 run's final database.
 
 Open:
-- The release 1.1 run: one `make signoff` from a clean checkout of the release commit with the
-  lock compared, then A1, the views and both hand-off folders. It has not run yet. Only the
-  clock stage (run t5), the global-route stage (runs t7 to t9) and the ECO passes on a 60 um
-  window (run t6) have run on the new flow; their figures are estimates on placement or
-  global-route parasitics, not sign-off figures. A `make signoff FLOW_THREADS=8
-  ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` of a clean clone of commit 8a3c1c3 was started at
-  the end of this round of work, with the lock folder beside it; none of its figures is
-  recorded here, and it resumes from its saved stages at that commit.
+- The release 1.1 run (`runs/a0_rel11.rst`). Run rel11a, `make signoff FLOW_THREADS=8
+  ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of commit 8a3c1c3 with the lock
+  folder beside it, gave run t5's clock tree and run t9's global route byte for byte (gate
+  PASS at 8 threads: setup +20.1 ps, hold 0.0 ps, no overflow) and a detailed route with no
+  marker after 14 rounds. Its ECO pass 1 began at setup -32.0 ps and hold -6.5 ps on the
+  flow's extraction of that route and ended at -11.6 and -3.3 ps after its reroute, on the
+  dlp dispatch ready paths and the ids dispatch FIFO's scan inputs. The run was stopped in
+  ECO pass 2: the ECO library's hold search gave `find_timing_paths` its target in seconds
+  where the command reads ps, so passes 2 and 3 chained only endpoints below zero and could
+  not reach the 8 ps hold target. Commit b5436e4 corrects the search and adds its bad case.
+  Run rel11b, a clean clone of b5436e4 started the same way, had reached the global-route
+  stage when these lines were written; it resumes from its saved stages at that commit. No
+  sign-off figure of the release 1.1 flow exists yet.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
-  (31.9 ps, run pass5f), the global-route gate (run pass5; run t9's pass is on a trial at 5
-  threads), hold of 1.9 ps at FF, and the items in `signoff/pending`.
+  (31.9 ps, run pass5f), the global-route gate (run pass5; runs t9 and rel11a pass it, at 5
+  and 8 threads, but no run through sign-off does yet), hold of 1.9 ps at FF, and the items
+  in `signoff/pending`.
 - The global-route stage repeats on one machine, whichever command starts it, and differs
   between machines: run r10 and its copy under `make signoff` both gave run pass3's -34.2 ps
   of setup and -8.8 ps of hold on this machine, where run pass5 gave -19.7 and -12.1 ps from
@@ -103,7 +109,8 @@ Open:
   taken (design review record).
 
 CI (`.ci/run`) passed on commit dc44d22 from a clean clone with an empty HOME in 19 minutes
-(later commits change this README only), on commit b7478ff (the new clock, global-route and
+(later commits change the ECO library's hold search, the project's bad cases, run records and
+this README, none of which the test command runs), on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
 
