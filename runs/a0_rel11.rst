@@ -81,3 +81,15 @@ must stop with its error, which it does.
 
 Since the ECO library is an input of the global-route, detailed-route and ECO stages, the
 correction starts a new run at its commit.
+
+The worst setup paths of run rel11a after ECO pass 1, read again on that pass's database and
+extraction in both modes: ``hold14934`` (BUFx2) drives only ``place7341``, the head of the
+buffer tree to the 88 dlp dispatch data registers; the OAI21 before it also drives
+``place7343``, the other branch. The worst hold path through ``hold14934`` keeps +41.6 ps at
+FF in both modes (``dlp_disp_data[0]``) with the buffer's 22.3 ps, so hold does not need it,
+while it costs the setup paths 64.1 ps at SS. The ECO passes now take such buffers out before
+their setup repair (``flow/lib/eco_hold_buffers.tcl``, read only by the ECO passes): every
+buffer named ``hold*`` on a setup path under the setup margin whose hold paths in both modes
+keep the hold target and 5 ps beyond its own delay at FF. On that database it found and
+removed ``hold14934`` alone, in 174 s, and setup read +1.8 ps on the same parasitics before
+any reroute (from -11.6 ps); hold stayed at -3.3 ps, on other endpoints.

@@ -24,6 +24,7 @@ if {![info exists ::env(BVJR_ECO_STEP)]} {
 }
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
+source flow/lib/eco_hold_buffers.tcl
 set clock_tree_built 1
 set step $::env(BVJR_ECO_STEP)
 set prefix $build_dir/8_eco_$pass
@@ -49,6 +50,9 @@ set split_setup_room 80.0
 set hold_setup_room 20.0
 set hold_step 10.0
 set hold_master BUFx2_ASAP7_75t_R
+# A hold buffer on a setup path under the margin comes out where its hold paths keep the hold
+# target plus this much beyond its own delay, for the reroute of its merged net
+set hold_buffer_guard 5.0
 set far_load_um 30.0
 # A clock sink farther than this from its leaf loads the leaf with a wire of its own (run
 # pass5c: one register 74 um from the release output registers' leaf)
@@ -148,6 +152,15 @@ global_route -start_incremental
 # points detailed routing put in another gcell, so the buffering moves, which build a net's
 # tree from its global route, stop repair with RSZ-0074 (run pass1).
 set setup_moves vt_swap,sizeup,swap,clone
+# Hold buffers of earlier stages on the failing setup paths go first where hold no longer
+# needs them (flow/lib/eco_hold_buffers.tcl): in run rel11a one such buffer cost the dlp
+# dispatch ready paths 64.1 ps at SS while their hold kept 41.6 ps at FF with it.
+if {$setup < ($pass == 1 ? $setup_margin : 0.0)} {
+  set idle [remove_idle_hold_buffers $setup_margin $hold_target $hold_buffer_guard \
+    [list $func_sdc {} $shift_sdc scan_en] $func_sdc]
+  set setup [worst_slack -max -scene ss]
+  puts [format "%d hold buffers taken off setup paths, setup now %.1f ps at SS" [llength $idle] $setup]
+}
 if {$setup < ($pass == 1 ? $setup_margin : 0.0)} {
   repair_timing -setup -sequence $setup_moves -setup_margin $setup_margin \
     -max_utilization [expr {$max_repair_utilization * 100}]
