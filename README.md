@@ -93,9 +93,14 @@ Open:
   ECO pass 2: the ECO library's hold search gave `find_timing_paths` its target in seconds
   where the command reads ps, so passes 2 and 3 chained only endpoints below zero and could
   not reach the 8 ps hold target. Commit b5436e4 corrects the search and adds its bad case.
-  Run rel11b, a clean clone of b5436e4 started the same way, had reached the global-route
-  stage when these lines were written; it resumes from its saved stages at that commit. No
-  sign-off figure of the release 1.1 flow exists yet.
+  The worst setup paths after pass 1 carry a hold buffer of an earlier stage (64.1 ps at SS)
+  whose hold paths keep +41.6 ps at FF with it; commit 5d02f1b has the ECO passes take such
+  buffers out before their setup repair (on that database: setup -11.6 to +1.8 ps before any
+  reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave runs t5's and
+  rel11a's clock tree byte for byte; it is stopped once its detailed route is saved, moved to
+  the latest commit (whose changes reach only the ECO passes, so make's content stamps keep
+  every earlier stage), and goes on from there, at that commit in later sessions. No sign-off
+  figure of the release 1.1 flow exists yet.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
   (31.9 ps, run pass5f), the global-route gate (run pass5; runs t9 and rel11a pass it, at 5
   and 8 threads, but no run through sign-off does yet), hold of 1.9 ps at FF, and the items
