@@ -93,3 +93,26 @@ buffer named ``hold*`` on a setup path under the setup margin whose hold paths i
 keep the hold target and 5 ps beyond its own delay at FF. On that database it found and
 removed ``hold14934`` alone, in 174 s, and setup read +1.8 ps on the same parasitics before
 any reroute (from -11.6 ps); hold stayed at -3.3 ps, on other endpoints.
+
+Run rel11b: commit b5436e4, then the latest commit from the ECO passes on
+-------------------------------------------------------------------------
+
+A clean clone of commit b5436e4, started on 2026-12-27 at 00:40 with the same command.
+Synthesis to detailed placement took 967 s, the clock stage 1,397 s and the global-route
+stage 1,642 s; the clock-tree and global-route databases are byte for byte those of runs t5
+and t9 (and so of run rel11a), and the gate passes with the same figures (+20.1 ps, 0.0 ps).
+Commit 5d02f1b changes only inputs of the ECO passes, so once the detailed route is saved
+the run is stopped, its clone is moved to the latest commit, and ``make signoff`` goes on
+with the same command; the stages' content stamps keep every stage up to the detailed route.
+
+Trial s2: ECO passes 2 and 3 with the corrected search, on run rel11a's pass 1 database
+---------------------------------------------------------------------------------------
+
+Run rel11a's ``8_eco_1.odb``, its DRC report and its extraction, copied to a folder of their
+own, with the scripts of commit b5436e4 for pass 2 and of commit 5d02f1b for pass 3, at 5
+threads, beside run rel11b. Pass 2 began at -11.6 ps of setup and -3.3 ps of hold (the
+figures of rel11a's pass 1), repaired setup, and put chains before 119 hold endpoints under
+8 ps (33 in the dlp dispatch FIFO's entries, 22 in the ids FIFO's, 18 in the order classes);
+one endpoint had no setup room (``pick_policy[2]``, 7.56 ps of hold, 29.0 ps of setup). On
+the start's parasitics it then read -1.6 ps of setup and -0.6 ps of hold. Routing its 245
+changed nets left 1,489 markers after the first round and 827 after round 3 (1,422 s).
