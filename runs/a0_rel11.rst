@@ -116,3 +116,8 @@ figures of rel11a's pass 1), repaired setup, and put chains before 119 hold endp
 one endpoint had no setup room (``pick_policy[2]``, 7.56 ps of hold, 29.0 ps of setup). On
 the start's parasitics it then read -1.6 ps of setup and -0.6 ps of hold. Routing its 245
 changed nets left 1,489 markers after the first round and 827 after round 3 (1,422 s).
+In the second round's pass, 40% through, the router stopped with DRT-1231 on
+``spare_195_flop/SI``; the ECO library's retry removes the net's wires and routes again from
+the first round, which left 1,769 markers after its first round and 1,440 after round 3
+(1,377 s). About 45 minutes of routing were lost to the stop. A DRT-1231 at the start of the
+route (two dlp FIFO pins) costs little; one in a later round costs every round before it.
