@@ -119,5 +119,14 @@ changed nets left 1,489 markers after the first round and 827 after round 3 (1,4
 In the second round's pass, 40% through, the router stopped with DRT-1231 on
 ``spare_195_flop/SI``; the ECO library's retry removes the net's wires and routes again from
 the first round, which left 1,769 markers after its first round and 1,440 after round 3
-(1,377 s). About 45 minutes of routing were lost to the stop. A DRT-1231 at the start of the
-route (two dlp FIFO pins) costs little; one in a later round costs every round before it.
+(1,377 s). In the round after that the router stopped again, with DRT-1231 on
+``u_disp_dlp.entry_data[222]/D``, and the third attempt began at 1,834 markers (at 03:18,
+when this record was last written). Each stop cost about 45 minutes of routing. A DRT-1231
+at the start of the route (two dlp FIFO pins) costs little; one in a later round costs every
+round before it, and the library gives up after three retries. The pins lie among the dlp
+dispatch FIFO's registers, where pass 2 put 33 of its chains; they had wires before the
+pass, and the stops come in rounds that rip up nets in markers, so the likely cause is that
+the router looks for access points only on the pins of the nets that it routes and finds
+none once a neighbour has moved in. That is not yet shown: the next step is to remove, ahead
+of the route, the wires of the nets on pins beside each new or moved cell, so that any such
+stop comes at the start, and to try it on this database.
