@@ -101,6 +101,12 @@ Open:
   the latest commit (whose changes reach only the ECO passes, so make's content stamps keep
   every earlier stage), and goes on from there, at that commit in later sessions. No sign-off
   figure of the release 1.1 flow exists yet.
+- ECO routing on a whole block: in trial s2 (run rel11a's pass 1 database, pass 2 with the
+  corrected hold search, 119 hold chains), the router stopped twice in a later round with
+  DRT-1231 on pins beside the new chains, and the library's retry began the route again from
+  its first round each time, about 45 minutes lost a stop (`runs/a0_rel11.rst`). The ECO
+  passes of run rel11b meet the same risk until the nets beside new cells are rerouted from
+  the start.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
   (31.9 ps, run pass5f), the global-route gate (run pass5; runs t9 and rel11a pass it, at 5
   and 8 threads, but no run through sign-off does yet), hold of 1.9 ps at FF, and the items
