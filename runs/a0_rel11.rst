@@ -130,3 +130,11 @@ the router looks for access points only on the pins of the nets that it routes a
 none once a neighbour has moved in. That is not yet shown: the next step is to remove, ahead
 of the route, the wires of the nets on pins beside each new or moved cell, so that any such
 stop comes at the start, and to try it on this database.
+
+Run rel11b's detailed route ended with no marker after the same 14 rounds (5,929 s, with
+trial s2 beside it), and its database is byte for byte that of run rel11a. At 03:26 the run
+was stopped, its clone moved to commit 7557dd2 and ``make signoff`` started again with the same
+command: the stamps of every stage up to the detailed route were unchanged, that of ECO pass
+1 changed, and make went on at ECO pass 1. That pass began at rel11a's figures (-32.0 ps of
+setup, -6.5 ps of hold, 56 slow nets, 5 far clock sinks) and took one hold buffer off the
+setup paths; its worst setup path (``u_vrd_ids.vrd_accept``) does not pass one.
