@@ -96,11 +96,11 @@ Open:
   The worst setup paths after pass 1 carry a hold buffer of an earlier stage (64.1 ps at SS)
   whose hold paths keep +41.6 ps at FF with it; commit 5d02f1b has the ECO passes take such
   buffers out before their setup repair (on that database: setup -11.6 to +1.8 ps before any
-  reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave runs t5's and
-  rel11a's clock tree byte for byte; it is stopped once its detailed route is saved, moved to
-  the latest commit (whose changes reach only the ECO passes, so make's content stamps keep
-  every earlier stage), and goes on from there, at that commit in later sessions. No sign-off
-  figure of the release 1.1 flow exists yet.
+  reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave run rel11a's
+  clock tree, global route and detailed route byte for byte (no marker after 14 rounds); it
+  was then moved to commit 7557dd2, whose changes reach only the ECO passes, and make's
+  content stamps kept every stage up to the route and went on at ECO pass 1. It goes on from
+  its saved stages. No sign-off figure of the release 1.1 flow exists yet.
 - ECO routing on a whole block: in trial s2 (run rel11a's pass 1 database, pass 2 with the
   corrected hold search, 119 hold chains), the router stopped twice in a later round with
   DRT-1231 on pins beside the new chains, and the library's retry began the route again from
