@@ -120,8 +120,9 @@ Open:
   taken (design review record).
 
 CI (`.ci/run`) passed on commit dc44d22 from a clean clone with an empty HOME in 19 minutes
-(later commits change the ECO library's hold search, the project's bad cases, run records and
-this README, none of which the test command runs), on commit b7478ff (the new clock, global-route and
+(later commits change the ECO library and the ECO passes' script, the ECO stamps in
+`flow/route.mk`, a bad case, the pending list, run records and this README; the test command
+runs none of the changed Tcl, and CI has not run on them), on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
 
