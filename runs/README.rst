@@ -284,9 +284,43 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 1,629 hold buffers at the tree
      - 55% after the tree
      - ``a0_rel11_prep.rst``
+   * - rel11a
+     - 320
+     - clean clone of 8a3c1c3 (``make signoff``, lock folder beside it): gate PASS at global route, detailed route clean, ECO pass 1; stopped in ECO pass 2 (hold search in the wrong unit)
+     - +20.1 (global route), -32.0 (route), -11.6 (after ECO pass 1)
+     - -160.3 (route), -54.5 (after ECO pass 1)
+     - 0.0 (global route), -6.5 (route), -3.3 (after ECO pass 1)
+     - 0 at 0.25
+     - 0 after 14 rounds; 0 after ECO pass 1 (13 rounds)
+     - 1,629 hold buffers at the tree; 1,826 cells new or changed by ECO pass 1
+     - not recorded
+     - ``a0_rel11.rst``
+   * - rel11b
+     - 320
+     - clean clone of b5436e4 (``make signoff``, lock folder beside it), moved to 7557dd2 after the route: same databases as rel11a through detailed route; ECO pass 1 stopped 16 minutes in, to free the machine for CI, and resumes from the saved route
+     - +20.1 (global route), -32.0 (route)
+     - -160.3 (route)
+     - 0.0 (global route), -6.5 (route)
+     - 0 at 0.25
+     - 0 after 14 rounds
+     - as rel11a
+     - not recorded
+     - ``a0_rel11.rst``
+   * - s2
+     - 320
+     - trial: ECO pass 2 with the corrected hold search on rel11a's pass 1 database; stopped on its third route attempt after two mid-route DRT-1231 stops
+     - -1.6 (estimate after the edits)
+     - 
+     - -0.6 (estimate after the edits)
+     - 
+     - 1,489, then 1,769 and 1,834 after the first round of each attempt
+     - 119 hold chains
+     - not recorded
+     - ``a0_rel11.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
-whose figures come from sign-off on extracted parasitics. Run pass5f is the first SIGNOFF PASS
+whose figures come from sign-off on extracted parasitics, and runs rel11a and rel11b, whose
+figures after detailed routing come from the flow's own extraction (not sign-off). Run pass5f is the first SIGNOFF PASS
 of A0. Run pass1 finished detailed routing capped and not
 converged; runs pass3 (``a0_pass3.rst``) and pass5 routed to no marker and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
 stacked trials stacked-1 to stacked-4 (specification, section Floorplan) are recorded

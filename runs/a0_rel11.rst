@@ -4,7 +4,7 @@ Release 1.1: the deciding runs
 Each run below is ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in
 a clean clone of one commit, with its build folder linked to an empty folder under
 ``/var/cache`` and the locked limits' folder beside the clone, so that sign-off compares the
-lock. The machine is the one of run r10 (AMD EPYC family 25 model 1, ``openroad.bin``
+lock. Report excerpts of both runs are in ``runs/reports/rel11.txt``. The machine is the one of run r10 (AMD EPYC family 25 model 1, ``openroad.bin``
 SHA-256 prefix 612d115f42d6b5f4). Slack is on the stage's own parasitics: placement or
 global-route estimates up to global route, the flow's extraction after detailed routing.
 
@@ -138,3 +138,9 @@ command: the stamps of every stage up to the detailed route were unchanged, that
 1 changed, and make went on at ECO pass 1. That pass began at rel11a's figures (-32.0 ps of
 setup, -6.5 ps of hold, 56 slow nets, 5 far clock sinks) and took one hold buffer off the
 setup paths; its worst setup path (``u_vrd_ids.vrd_accept``) does not pass one.
+
+Pass 1 of run rel11b and trial s2's third route attempt were stopped about 16 minutes later
+to free the machine for a CI run before the session's end; rel11b resumes from its saved
+detailed route (``8_route.odb``), at commit 7557dd2 or a later commit that leaves the
+stages before the ECO passes unchanged. No layout picture of the release 1.1 flow exists
+yet, since no run has a final database; the README's picture is release 1.0's.

@@ -99,8 +99,8 @@ Open:
   reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave run rel11a's
   clock tree, global route and detailed route byte for byte (no marker after 14 rounds); it
   was then moved to commit 7557dd2, whose changes reach only the ECO passes, and make's
-  content stamps kept every stage up to the route and went on at ECO pass 1. It goes on from
-  its saved stages. No sign-off figure of the release 1.1 flow exists yet.
+  content stamps kept every stage up to the route and went on at ECO pass 1, which was
+  stopped 16 minutes in to free the machine for CI. It resumes from its saved detailed route. No sign-off figure of the release 1.1 flow exists yet.
 - ECO routing on a whole block: in trial s2 (run rel11a's pass 1 database, pass 2 with the
   corrected hold search, 119 hold chains), the router stopped twice in a later round with
   DRT-1231 on pins beside the new chains, and the library's retry began the route again from
