@@ -119,10 +119,10 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit dc44d22 from a clean clone with an empty HOME in 19 minutes
-(later commits change the ECO library and the ECO passes' script, the ECO stamps in
-`flow/route.mk`, a bad case, the pending list, run records and this README; the test command
-runs none of the changed Tcl, and CI has not run on them), on commit b7478ff (the new clock, global-route and
+CI (`.ci/run`) passed on commit 7307013 (the corrected hold search, the removal of idle hold
+buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes (later
+commits change run records, the runs table and this README only), on commit dc44d22 in 19
+minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
 
