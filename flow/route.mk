@@ -47,7 +47,7 @@ $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
 
 # ECO passes on extracted parasitics: pass 1 repairs broadly, passes 2 and 3 mend what the
 # pass before left (flow/bizerte_vjr/eco.tcl)
-ECO_COMMON := flow/bizerte_vjr/eco.tcl flow/lib/eco.tcl flow/lib/eco_hold_buffers.tcl constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc \
+ECO_COMMON := flow/bizerte_vjr/eco.tcl flow/lib/eco.tcl flow/lib/eco_hold_buffers.tcl flow/lib/eco_off_access.py constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc \
   $(BVJR_COMMON)
 
 $(BVJR)/8_eco_1.inputs: $(BVJR)/8_route.odb FORCE

@@ -15,8 +15,18 @@ if {![string is integer -strict $pass] || $pass < 1} { error "BVJR_ECO_PASS is '
 # Extraction rewrites the wires that it measures, so no session that extracts saves its
 # database, and on run pass1's database the router's first round passed 13.8 GB beside the
 # repair's timing data.
+set prefix $build_dir/8_eco_$pass
 if {![info exists ::env(BVJR_ECO_STEP)]} {
-  foreach step {extract edit route report} {
+  foreach step {extract edit access route report} {
+    # Wires that end on a pin away from its access points go before the route
+    # (flow/lib/eco_off_access.py): in trial s2 each one stopped the route with DRT-1231.
+    if {$step eq "access"} {
+      if {![file exists ${prefix}_unchanged]} {
+        exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
+          openroad -python -no_init -exit flow/lib/eco_off_access.py >@ stdout 2>@ stderr
+      }
+      continue
+    }
     exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit [info script] \
       >@ stdout 2>@ stderr
   }
@@ -27,7 +37,6 @@ source flow/lib/eco.tcl
 source flow/lib/eco_hold_buffers.tcl
 set clock_tree_built 1
 set step $::env(BVJR_ECO_STEP)
-set prefix $build_dir/8_eco_$pass
 if {$pass == 1} {
   set start_odb $build_dir/8_route.odb
   set start_markers $build_dir/8_route_drc.rpt
