@@ -61,6 +61,33 @@ done
 CHECK_ODB="$placed" $openroad tests/cases/eco_hold_ends.tcl > "$work/eco_hold_ends.log" 2>&1
 expect eco_hold_ends '^FAIL eco-hold-ends: hold_ends: no endpoint under' $? "$work/eco_hold_ends.log"
 
+# ECO wire ends away from access points: a block without access points cannot be judged, and
+# of two wires on flop D pins only the one that ends away from the access point is listed
+# (tests/cases/eco_off_access.py)
+cp "$placed" "$work/off_access_none.odb"
+BVJR_ACCESS_ODB="$work/off_access_none.odb" BVJR_ACCESS_REPORT="$work/off_access_none.rpt" BVJR_ACCESS_DRY=1 \
+  openroad -python -no_init -exit flow/lib/eco_off_access.py > "$work/off_access_none.log" 2>&1
+expect eco_off_access_none '^FAIL eco-off-access: .* holds no access points' $? "$work/off_access_none.log"
+if CHECK_ODB="$placed" CASE_ODB="$work/off_access_end.odb" openroad -python -no_init -exit tests/cases/eco_off_access.py \
+    > "$work/off_access_end.make.log" 2>&1; then
+  BVJR_ACCESS_ODB="$work/off_access_end.odb" BVJR_ACCESS_REPORT="$work/off_access_end.rpt" BVJR_ACCESS_DRY=1 \
+    openroad -python -no_init -exit flow/lib/eco_off_access.py > "$work/off_access_end.log" 2>&1
+  status=$?
+  away=$(grep -m1 'wire end at [1-9][0-9]* nm' "$work/off_access_end.make.log" | sed 's/.* net \([^,]*\),.*/\1/')
+  on=$(grep -m1 'wire end at 9 nm' "$work/off_access_end.make.log" | sed 's/.* net \([^,]*\),.*/\1/')
+  if [ "$status" -eq 0 ] && [ -n "$away" ] && [ -n "$on" ] && grep -q '^2 routed nets, 1 with' "$work/off_access_end.rpt" &&
+      grep -qF "$away: " "$work/off_access_end.rpt" && ! grep -qF "$on: " "$work/off_access_end.rpt"; then
+    echo "PASS eco_off_access_end: listed $(grep -F "$away: " "$work/off_access_end.rpt" | cut -c1-160)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL eco_off_access_end: net '$away' not listed alone, see $work/off_access_end.rpt"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL eco_off_access_end: could not build the case, see $work/off_access_end.make.log"
+  failed=$((failed + 1))
+fi
+
 # Threshold voltages
 if build vt_slvt_swap tests/cases/vt_slvt_swap.tcl CHECK_ODB="$placed" CASE_ODB="$work/vt_slvt_swap.odb"; then
   CHECK_ODB="$work/vt_slvt_swap.odb" $openroad scripts/check_vt.tcl > "$work/vt_slvt_swap.log" 2>&1
