@@ -144,3 +144,40 @@ to free the machine for a CI run before the session's end; rel11b resumes from i
 detailed route (``8_route.odb``), at commit 7557dd2 or a later commit that leaves the
 stages before the ECO passes unchanged. No layout picture of the release 1.1 flow exists
 yet, since no run has a final database; the README's picture is release 1.0's.
+
+The DRT-1231 stops of trial s2, read on its databases
+-----------------------------------------------------
+
+The four pins that stopped trial s2's route (``u_disp_dlp.entry_data[699]/D`` and
+``[694]/SE`` at the start, ``spare_195_flop/SI`` and ``u_disp_dlp.entry_data[222]/D`` in
+later rounds) have no new cell beside them: every neighbour in their rows stands where it
+stood before pass 2, and their preferred access points read the same before and after the
+pass and after the pin access is run again on the edited database (704 s at 4 threads).
+Their nets are large, unchanged nets with wires from pass 1's route (a 16-load dlp data net,
+a 24-load scan enable, the spare group's tie-low net). Each of these wires ends on, or drops
+a via onto, the pin's M2 or M1 shape away from every access point: the scan enable's M2 wire
+meets the 1 um long SE pin at its east end, 975 nm from the access point at its west end,
+and the data net of ``entry_data[222]`` ends on the D pin 27 nm from its access point. The
+router reads a wire end on a pin of its net as a connection to that pin and then looks for
+the pin's access points inside the clip; in a clip that holds the wire end but none of the
+access points it stops with DRT-1231. Which clips do depends on each round's offset, so the
+stop can come many rounds in. Within one router session the same wires cause no stop, which
+fits the full detailed route's 14 rounds without one.
+
+The ECO passes now run a step between their edit and their route
+(``flow/lib/eco_off_access.py``) that lists every net whose wire ends on a pin of its own
+net away from the access points that the database holds from the last route, and removes
+those nets' wires, so that the route's first round routes them from their access points. It
+fails on a database without access points. On trial s2's pass-2 edit database it lists 65
+nets, the four pins above among them; on run rel11b's detailed route it lists 61. Its two
+cases in ``make check-cases`` run it on the placed block, which it must refuse, and on a copy
+with two wires on flop D pins, of which only the one away from the access point may be
+listed; with the listing disabled the second case fails.
+
+Since the new step is an input of every ECO pass and of nothing before them, run rel11b was
+stopped 20 minutes into its pass 1 (at 04:56), moved to commit 63bde85, and started again
+with the same command; make's stamps kept every stage up to the detailed route and began
+again at ECO pass 1.
+
+Trial s3 runs trial s2's pass-2 edit database through the new step and then the pass's
+route, pass 3, the final stage and sign-off timing, at 5 threads, beside run rel11b.

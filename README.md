@@ -99,14 +99,17 @@ Open:
   reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave run rel11a's
   clock tree, global route and detailed route byte for byte (no marker after 14 rounds); it
   was then moved to commit 7557dd2, whose changes reach only the ECO passes, and make's
-  content stamps kept every stage up to the route and went on at ECO pass 1, which was
-  stopped 16 minutes in to free the machine for CI. It resumes from its saved detailed route. No sign-off figure of the release 1.1 flow exists yet.
+  content stamps kept every stage up to the route and went on at ECO pass 1. It was moved on
+  the same way to commit 63bde85 (the step below) and runs its ECO passes from its saved
+  detailed route. No sign-off figure of the release 1.1 flow exists yet.
 - ECO routing on a whole block: in trial s2 (run rel11a's pass 1 database, pass 2 with the
   corrected hold search, 119 hold chains), the router stopped twice in a later round with
-  DRT-1231 on pins beside the new chains, and the library's retry began the route again from
-  its first round each time, about 45 minutes lost a stop (`runs/a0_rel11.rst`). The ECO
-  passes of run rel11b meet the same risk until the nets beside new cells are rerouted from
-  the start.
+  DRT-1231, and the library's retry began the route again from its first round each time,
+  about 45 minutes lost a stop (`runs/a0_rel11.rst`). Each stopping pin carried a wire of an
+  earlier route that ends on the pin away from its access points. Commit 63bde85 removes such
+  wires before every ECO route (65 nets on s2's pass-2 database, its four stopping pins among
+  them; 61 on run rel11b's detailed route). Run rel11b's passes and trial s3 are the first
+  routes with the step.
 - Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
   (31.9 ps, run pass5f), the global-route gate (run pass5; runs t9 and rel11a pass it, at 5
   and 8 threads, but no run through sign-off does yet), hold of 1.9 ps at FF, and the items
@@ -120,8 +123,9 @@ Open:
   taken (design review record).
 
 CI (`.ci/run`) passed on commit 7307013 (the corrected hold search, the removal of idle hold
-buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes (later
-commits change run records, the runs table and this README only), on commit dc44d22 in 19
+buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes; commits
+63bde85 and dc9f3c1 since then add the ECO passes' off-access step and its cases, which CI
+does not run, on commit dc44d22 in 19
 minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
