@@ -46,16 +46,23 @@ if {$pass == 1} {
 }
 
 # Targets
-# Hold aims 2 ps above the 6 ps that the block keeps for flat timing at the top. Setup aims
-# above zero because rerouting the changed nets cost up to 7 ps (run pass3). The slew targets
-# stand below the SDC's 0.32 ns and 60 ps for the reroute.
+# Hold aims 6 ps above the 6 ps that the block keeps for flat timing at the top. In run
+# rel11b, aimed at 8 ps, the last pass's reroute took up to 3.6 ps from endpoints that it did
+# not touch (clock wires rerouted beside its chains), and sign-off's extraction read 2.2 ps
+# less than the flow's (+2.2 ps at sign-off). Setup aims above zero because rerouting the
+# changed nets cost up to 7 ps (run pass3). The slew targets stand below the SDC's 0.32 ns
+# and 60 ps for the reroute.
 set setup_margin 10.0
-set hold_target 8.0
+set hold_target 12.0
 set signal_slew_target 300.0
+set signal_slew_limit 315.0
 set clock_slew_target 55.0
 set clock_size_target 58.0
-# A buffer that adds a stage for slew or hold goes only where setup keeps this much
+# A buffer that adds a stage for slew or hold goes only where setup keeps this much. A net
+# over the SDC's limit is split with less room, and in pass 1 setup is repaired once more
+# after hold (run rel11b: a QN net at 0.44 ns to a load 111 um away kept 53.5 to 77.5 ps).
 set split_setup_room 80.0
+set limit_split_room [expr {$pass == 1 ? 30.0 : 60.0}]
 set hold_setup_room 20.0
 set hold_step 10.0
 set hold_master BUFx2_ASAP7_75t_R
@@ -193,9 +200,11 @@ foreach move [far_clock_buffers $clock_slew_target $clock_off_um] {
 puts "sized up [size_clock_drivers $clock_size_target] clock drivers"
 
 # Slew
-lassign [size_for_slew $signal_slew_target 3 $dont_use_cells $far_load_um $split_setup_room] slew_changed slew_left slew_worst
-puts [format "slew: %d drivers stepped up or nets split, %d nets still over %.0f ps (worst %.1f ps)" \
-  $slew_changed $slew_left $signal_slew_target $slew_worst]
+foreach {slew_target split_room} [list $signal_slew_limit $limit_split_room $signal_slew_target $split_setup_room] {
+  lassign [size_for_slew $slew_target 3 $dont_use_cells $far_load_um $split_room] slew_changed slew_left slew_worst
+  puts [format "slew: %d drivers stepped up or nets split, %d nets still over %.0f ps (worst %.1f ps)" \
+    $slew_changed $slew_left $slew_target $slew_worst]
+}
 
 # Hold
 # Pass 1 leaves hold to the resizer, which buffers shared fan-in once for many endpoints (run
