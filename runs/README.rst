@@ -297,13 +297,13 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel11.rst``
    * - rel11b
      - 320
-     - clean clone of b5436e4 (``make signoff``, lock folder beside it), moved to 7557dd2 after the route: same databases as rel11a through detailed route; ECO pass 1 stopped 16 minutes in, to free the machine for CI, and resumes from the saved route
-     - +20.1 (global route), -32.0 (route)
-     - -160.3 (route)
-     - 0.0 (global route), -6.5 (route)
+     - clean clone of b5436e4 (``make signoff``, lock folder beside it), moved by content stamps to 7557dd2, 63bde85 and 56c4797: rel11a's databases through detailed route, then ECO passes 1 to 3 with the off-access step, final stage and sign-off: SIGNOFF FAIL on slew alone (4 pins on one net, 0.44 ns); moved to 6991396 and started again at ECO pass 1
+     - +20.1 (global route), -32.0 (route), +2.5, -3.0, +1.5 (after ECO passes 1 to 3), +1.5 (sign-off)
+     - -160.3 (route), 0.0 (after ECO pass 3 and at sign-off)
+     - 0.0 (global route), -6.5 (route), -2.5, +3.4, +4.4 (after ECO passes 1 to 3), +2.2 (sign-off)
      - 0 at 0.25
-     - 0 after 14 rounds
-     - as rel11a
+     - 0 after 14 rounds; 0 after each ECO pass (8, 7 and 11 rounds)
+     - 1,822, 110 and 75 cells new or changed by the ECO passes (102 and 50 hold chains)
      - not recorded
      - ``a0_rel11.rst``
    * - s2
@@ -317,10 +317,21 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 119 hold chains
      - not recorded
      - ``a0_rel11.rst``
+   * - s3
+     - 320
+     - trial: s2's pass-2 edit database through the off-access step, pass 2's route, pass 3, final stage and sign-off timing at 5 threads; no DRT-1231
+     - -23.8 (after pass 2), +10.1 (after pass 3), +10.1 (sign-off timing)
+     - 
+     - -11.0 (after pass 2, a clock buffer moved in s2's pass 2), +7.5 (after pass 3), +6.2 (sign-off timing)
+     - 
+     - 2,030 to 0 in 13 rounds (pass 2), 1,109 to 0 in 10 rounds (pass 3)
+     - 75 hold chains in pass 3
+     - not recorded
+     - ``a0_rel11.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
-whose figures come from sign-off on extracted parasitics, and runs rel11a and rel11b, whose
-figures after detailed routing come from the flow's own extraction (not sign-off). Run pass5f is the first SIGNOFF PASS
+whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose
+figures after detailed routing come from the flow's own extraction except those marked sign-off. Run pass5f is the first SIGNOFF PASS
 of A0. Run pass1 finished detailed routing capped and not
 converged; runs pass3 (``a0_pass3.rst``) and pass5 routed to no marker and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
 stacked trials stacked-1 to stacked-4 (specification, section Floorplan) are recorded

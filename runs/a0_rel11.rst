@@ -181,3 +181,102 @@ again at ECO pass 1.
 
 Trial s3 runs trial s2's pass-2 edit database through the new step and then the pass's
 route, pass 3, the final stage and sign-off timing, at 5 threads, beside run rel11b.
+
+Run rel11b's ECO passes and sign-off at commit 56c4797
+------------------------------------------------------
+
+Run rel11b went on from its saved detailed route at commit 63bde85 (the clone moved to
+56c4797 during pass 3; the commits between change documents and check cases only). None of
+its three ECO routes stopped with DRT-1231. The off-access step removed the wires of 56, 19
+and 12 nets before the three routes, so every route session leaves a few such wires, which
+within their own session caused no stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - start (setup / hold, ps)
+     - edits
+     - estimate after the edits
+     - route
+     - result on the flow's extraction
+     - time
+   * - 1
+     - -32.0 / -6.5
+     - one idle hold buffer out, setup and hold repair, 5 clock sinks, one clock buffer moved, 1,822 cells
+     - +11.9 / +8.0
+     - 3,626 nets, 7,287 markers to 0 in 8 rounds
+     - +2.5 / -2.5
+     - 5,017 s
+   * - 2
+     - +2.5 / -2.5
+     - 102 hold chains, 110 cells
+     - -1.0 / -0.2
+     - 231 nets, 1,717 markers to 0 in 7 rounds
+     - -3.0 / +3.4
+     - 3,146 s
+   * - 3
+     - -3.0 / +3.4
+     - 50 hold chains, 75 cells
+     - +11.6 / +8.0
+     - 124 nets, 977 markers to 0 in 11 rounds
+     - +1.5 / +4.4
+     - 3,782 s
+
+Sign-off (``make signoff`` in the clone, lock folder beside it)::
+
+   SIGNOFF FAIL bizerte_vjr (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail slew/func/SS: 4 pins over; worst _063019_/A 0.4396 ns (at most 0.32), place10456/A 0.431 ns (at most 0.32)
+
+Setup +1.5 ps and hold +2.2 ps at sign-off, power 113.5 mW, DRC, LVS, routing and IR drop
+passing. The project's checks on the final database and its extraction: port registers at
+most 24.8 ps from the mean at SS and 15.5 ps at FF (limit 30), clock slew 53.5 ps at SS,
+spares 2.20% with the farthest point 14.14 um from a group, SLVT 1.02%. The global-route gate
+passed (+20.1 ps, 0.0 ps).
+
+The four slow pins lie on one net, the QN output of ``adm_record[6]`` at x = 133.9 um, whose
+loads are ``adm_record[5]/SI`` beside it, the buffer ``place10456`` 39 um east and the
+inverter ``_063019_`` 111 um east. Each pass measured it over the target (413 to 429 ps on the
+flow's extraction) and left it, since the larger scan flops are on the dont-use list and a split asked
+for 80 ps of setup on its paths, which kept 53.5 ps in pass 1, 64.1 ps in pass 2 and 77.5 ps
+in pass 3. The 80 ps stands because a split once cost an enable net's paths 50 ps (run
+pass5f). Commit 6991396 splits nets over 315 ps with 30 ps of room in pass 1, which repairs
+setup again after hold, and with 60 ps in the later passes.
+
+Hold: the worst endpoints after pass 3 are scan hops into the dlp and app dispatch FIFOs
+(``u_disp_dlp.entry_data[306]/SI`` +4.4 ps on the flow's extraction, 13 endpoints under 6 ps,
+all with over 800 ps of setup). None was chained in pass 3: each stood above 8 ps at its
+start. On ``entry_data[306]`` the capture clock arrived 4.0 ps later after pass 3's route,
+since the marker rounds rerouted the clock nets beside the new chains
+(``clkbuf_2_3_0_clk/Y`` 12.8 to 13.4 fF, ``clkbuf_3_7__f_clk`` 28.7 to 31.7 ps). Sign-off's
+extraction read 2.2 ps where the flow's read 4.4 ps on the worst endpoint. Pass 1's hold
+repair leaves a wall of endpoints just above its margin (on pass 1's result 102 endpoints under 8 ps,
+976 under 10 ps and 2,042 under 12 ps in func mode), so a reroute's few ps move many of them.
+Commit 6991396 aims hold at 12 ps in every pass, 6 ps above the block's margin for the route's
+3.6 ps and the 2.2 ps between the two extractions. Keeping the clock wires fixed during the
+ECO routes would remove the first of these at its cause; it was not tried.
+
+Trial s3: trial s2's pass-2 database through the off-access step, then pass 3
+-------------------------------------------------------------------------------
+
+Trial s2's pass-2 edit database (run rel11a's pass 1, then 119 chains) went through the new
+step, which removed the wires of 65 nets, the four pins of s2's stops among them, and then
+through pass 2's route at 5 threads: 2,030 markers after the first round and none after
+round 13, with no DRT-1231. On its extraction it read -23.8 ps of setup and -11.0 ps of hold.
+The setup figure is the hold buffer on the dlp dispatch paths (s2's pass 2 ran at commit
+b5436e4, before idle hold buffers were taken out). The hold figure is a clock move: s2's
+pass 2 moved ``clkbuf_5_25__f_clk_regs`` 24.2 um to its loads, which made the capture clock
+of ``u_vrd_dlp.stage1_slot[1]`` 20.0 ps later (its scan hop from +8.8 to -11.0 ps). Pass 3
+took the hold buffer out (setup -23.8 to -3.6 ps before repair), put in 75 chains, and routed
+191 nets to no marker in 10 rounds: +10.1 ps of setup and +7.5 ps of hold on the flow's
+extraction, +10.1 and +6.2 ps at sign-off's timing. Its sign-off timing also failed on slew,
+at 17 pins at SS (the same ``adm_record[6]`` net) and at 13 at TT and FF (worst
+``_066171_/A`` 0.350 ns at FF); the ECO passes measure slew at SS only, and run rel11b's
+sign-off found no pin over at TT or FF.
+
+A clock buffer moved in a pass after pass 1 shifts its registers' latency, and only a later
+pass can mend what that costs; in run rel11b no pass after the first moved one. This is left
+as it is and listed.
+
+Run rel11b was moved to commit 6991396 at 08:41 and started again with the same command; its
+stamps kept every stage up to the detailed route, and it began again at ECO pass 1.

@@ -87,33 +87,31 @@ Open:
   ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of commit 8a3c1c3 with the lock
   folder beside it, gave run t5's clock tree and run t9's global route byte for byte (gate
   PASS at 8 threads: setup +20.1 ps, hold 0.0 ps, no overflow) and a detailed route with no
-  marker after 14 rounds. Its ECO pass 1 began at setup -32.0 ps and hold -6.5 ps on the
-  flow's extraction of that route and ended at -11.6 and -3.3 ps after its reroute, on the
-  dlp dispatch ready paths and the ids dispatch FIFO's scan inputs. The run was stopped in
-  ECO pass 2: the ECO library's hold search gave `find_timing_paths` its target in seconds
-  where the command reads ps, so passes 2 and 3 chained only endpoints below zero and could
-  not reach the 8 ps hold target. Commit b5436e4 corrects the search and adds its bad case.
-  The worst setup paths after pass 1 carry a hold buffer of an earlier stage (64.1 ps at SS)
-  whose hold paths keep +41.6 ps at FF with it; commit 5d02f1b has the ECO passes take such
-  buffers out before their setup repair (on that database: setup -11.6 to +1.8 ps before any
-  reroute). Run rel11b, a clean clone of b5436e4 started the same way, gave run rel11a's
-  clock tree, global route and detailed route byte for byte (no marker after 14 rounds); it
-  was then moved to commit 7557dd2, whose changes reach only the ECO passes, and make's
-  content stamps kept every stage up to the route and went on at ECO pass 1. It was moved on
-  the same way to commit 63bde85 (the step below) and runs its ECO passes from its saved
-  detailed route. No sign-off figure of the release 1.1 flow exists yet.
-- ECO routing on a whole block: in trial s2 (run rel11a's pass 1 database, pass 2 with the
-  corrected hold search, 119 hold chains), the router stopped twice in a later round with
+  marker after 14 rounds; it was stopped in ECO pass 2 on a unit error in the hold search
+  (corrected in commit b5436e4). Run rel11b, a clean clone of b5436e4 started the same way,
+  repeated rel11a's databases through detailed routing and was moved by content stamps to
+  later commits whose changes reach only the ECO passes. At commit 56c4797 its three ECO
+  passes ended at +1.5 ps of setup and +4.4 ps of hold on the flow's extraction, and sign-off
+  gave SIGNOFF FAIL on slew alone (27 checks passed): one register's QN net, 111 um to its
+  far load, at 0.44 ns at SS. Setup was +1.5 ps and hold +2.2 ps at sign-off, and the
+  project's checks put the port registers within 24.8 ps of the mean at SS and 15.5 ps at FF.
+  Commit 6991396 splits nets over 315 ps with less setup room and aims hold at 12 ps, and run
+  rel11b started again at ECO pass 1 at that commit. No SIGNOFF PASS of the release 1.1 flow
+  exists yet.
+- ECO routing on a whole block: in trial s2 the router stopped twice in a later round with
   DRT-1231, and the library's retry began the route again from its first round each time,
-  about 45 minutes lost a stop (`runs/a0_rel11.rst`). Each stopping pin carried a wire of an
-  earlier route that ends on the pin away from its access points. Commit 63bde85 removes such
-  wires before every ECO route (65 nets on s2's pass-2 database, its four stopping pins among
-  them; 61 on run rel11b's detailed route). Run rel11b's passes and trial s3 are the first
-  routes with the step.
-- Until that run, release 1.0's open items stand: the project's port-register skew aim at SS
-  (31.9 ps, run pass5f), the global-route gate (run pass5; runs t9 and rel11a pass it, at 5
-  and 8 threads, but no run through sign-off does yet), hold of 1.9 ps at FF, and the items
-  in `signoff/pending`.
+  about 45 minutes lost a stop. Each stopping pin carried a wire of an earlier route session
+  that ends on the pin away from its access points. Since commit 63bde85 the ECO passes
+  remove such wires before they route (65 nets on s2's pass-2 database, its four stopping
+  pins among them). Run rel11b's three ECO routes and trial s3's two had no DRT-1231.
+- Hold margin: the ECO passes aimed at 8 ps left +2.2 ps at sign-off in run rel11b, since
+  the last reroute moved clock wires beside its chains (up to 3.6 ps on scan hops it did not
+  touch) and sign-off's extraction reads about 2 ps under the flow's. The ECO routes do not
+  keep the clock wires fixed; that was not tried.
+- Until a release 1.1 run passes sign-off, release 1.0's open items stand: the project's
+  port-register skew aim at SS (31.9 ps, run pass5f), the global-route gate (run pass5), hold
+  of 1.9 ps at FF, and the items in `signoff/pending`. Run rel11b meets the first two on the
+  release 1.1 flow (gate PASS; 24.8 ps at SS on its final database).
 - The global-route stage repeats on one machine, whichever command starts it, and differs
   between machines: run r10 and its copy under `make signoff` both gave run pass3's -34.2 ps
   of setup and -8.8 ps of hold on this machine, where run pass5 gave -19.7 and -12.1 ps from
@@ -123,9 +121,9 @@ Open:
   taken (design review record).
 
 CI (`.ci/run`) passed on commit 7307013 (the corrected hold search, the removal of idle hold
-buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes; commits
-63bde85 and dc9f3c1 since then add the ECO passes' off-access step and its cases, which CI
-does not run, on commit dc44d22 in 19
+buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes; the later
+commits add the ECO passes' off-access step and its cases (63bde85, dc9f3c1) and change the
+ECO passes' hold and slew targets (6991396), none of which CI runs, on commit dc44d22 in 19
 minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
