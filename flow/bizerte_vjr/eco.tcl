@@ -200,8 +200,11 @@ foreach move [far_clock_buffers $clock_slew_target $clock_off_um] {
 puts "sized up [size_clock_drivers $clock_size_target] clock drivers"
 
 # Slew
+# One round a target: a split net keeps its extracted parasitics until the reroute, so a
+# second round reads it as slow as before and splits it again (run rel11b: three buffers in
+# series on each of nine nets in pass 1, five on one net with two targets of three rounds).
 foreach {slew_target split_room} [list $signal_slew_limit $limit_split_room $signal_slew_target $split_setup_room] {
-  lassign [size_for_slew $slew_target 3 $dont_use_cells $far_load_um $split_room] slew_changed slew_left slew_worst
+  lassign [size_for_slew $slew_target 1 $dont_use_cells $far_load_um $split_room] slew_changed slew_left slew_worst
   puts [format "slew: %d drivers stepped up or nets split, %d nets still over %.0f ps (worst %.1f ps)" \
     $slew_changed $slew_left $slew_target $slew_worst]
 }
