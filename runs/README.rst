@@ -297,7 +297,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel11.rst``
    * - rel11b
      - 320
-     - clean clone of b5436e4 (``make signoff``, lock folder beside it), moved by content stamps to 7557dd2, 63bde85 and 56c4797: rel11a's databases through detailed route, then ECO passes 1 to 3 with the off-access step, final stage and sign-off: SIGNOFF FAIL on slew alone (4 pins on one net, 0.44 ns); moved to 6991396 and started again at ECO pass 1
+     - clean clone of b5436e4 (``make signoff``, lock folder beside it), moved by content stamps to 7557dd2, 63bde85 and 56c4797: rel11a's databases through detailed route, then ECO passes 1 to 3 with the off-access step, final stage and sign-off: SIGNOFF FAIL on slew alone (4 pins on one net, 0.44 ns); moved to 6991396 and then ebbef66, and started again at ECO pass 1
      - +20.1 (global route), -32.0 (route), +2.5, -3.0, +1.5 (after ECO passes 1 to 3), +1.5 (sign-off)
      - -160.3 (route), 0.0 (after ECO pass 3 and at sign-off)
      - 0.0 (global route), -6.5 (route), -2.5, +3.4, +4.4 (after ECO passes 1 to 3), +2.2 (sign-off)

@@ -279,4 +279,10 @@ pass can mend what that costs; in run rel11b no pass after the first moved one. 
 as it is and listed.
 
 Run rel11b was moved to commit 6991396 at 08:41 and started again with the same command; its
-stamps kept every stage up to the detailed route, and it began again at ECO pass 1.
+stamps kept every stage up to the detailed route, and it began again at ECO pass 1. Its slew
+step then split ``_011210_`` five times in a row, each buffer nearer the driver than the one
+before (112, 56, 24, 6 and 3 um to the farthest load): a split net keeps its extracted
+parasitics until the reroute, so every further round reads it as slow as before. The same
+had put three buffers in series on each of nine nets in the pass 1 above, at three rounds a
+call. Commit ebbef66 gives each slew target one round; the run was stopped 11 minutes into
+pass 1, moved to it, and started again at 08:52, once more from its saved detailed route.

@@ -95,9 +95,10 @@ Open:
   gave SIGNOFF FAIL on slew alone (27 checks passed): one register's QN net, 111 um to its
   far load, at 0.44 ns at SS. Setup was +1.5 ps and hold +2.2 ps at sign-off, and the
   project's checks put the port registers within 24.8 ps of the mean at SS and 15.5 ps at FF.
-  Commit 6991396 splits nets over 315 ps with less setup room and aims hold at 12 ps, and run
-  rel11b started again at ECO pass 1 at that commit. No SIGNOFF PASS of the release 1.1 flow
-  exists yet.
+  Commit 6991396 splits nets over 315 ps with less setup room and aims hold at 12 ps, and
+  commit ebbef66 gives the slew step one round a target, since a split net keeps its old
+  parasitics until the reroute and further rounds split it again. Run rel11b started again
+  at ECO pass 1 at commit ebbef66. No SIGNOFF PASS of the release 1.1 flow exists yet.
 - ECO routing on a whole block: in trial s2 the router stopped twice in a later round with
   DRT-1231, and the library's retry began the route again from its first round each time,
   about 45 minutes lost a stop. Each stopping pin carried a wire of an earlier route session
@@ -123,7 +124,7 @@ Open:
 CI (`.ci/run`) passed on commit 7307013 (the corrected hold search, the removal of idle hold
 buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes; the later
 commits add the ECO passes' off-access step and its cases (63bde85, dc9f3c1) and change the
-ECO passes' hold and slew targets (6991396), none of which CI runs, on commit dc44d22 in 19
+ECO passes' hold and slew targets and slew rounds (6991396, ebbef66), none of which CI runs, on commit dc44d22 in 19
 minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
