@@ -286,3 +286,14 @@ parasitics until the reroute, so every further round reads it as slow as before.
 had put three buffers in series on each of nine nets in the pass 1 above, at three rounds a
 call. Commit ebbef66 gives each slew target one round; the run was stopped 11 minutes into
 pass 1, moved to it, and started again at 08:52, once more from its saved detailed route.
+
+Layout of run rel11b at commit 56c4797
+--------------------------------------
+
+``runs/layout_rel11b_cells.png`` (cells by unit, macros outlined and named, spares, clock
+cells and pins) and ``runs/layout_rel11b_routing.png`` (M2 to M7) are drawn by the flow's
+picture scripts (``flow/lib/cell_boxes.tcl`` with ``flow/lib/picture.py``, and
+``flow/lib/layout_picture.py``) from that run's final database and GDS, the ones that gave
+SIGNOFF FAIL on slew above. They show the release 1.1 flow's layout; the README keeps release
+1.0's picture until a release 1.1 run passes sign-off. In the routing picture M6, drawn last,
+covers most of the layers under it.
