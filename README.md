@@ -121,10 +121,9 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 7307013 (the corrected hold search, the removal of idle hold
-buffers and the new bad case) from a clean clone with an empty HOME in 26 minutes; the later
-commits add the ECO passes' off-access step and its cases (63bde85, dc9f3c1) and change the
-ECO passes' hold and slew targets and slew rounds (6991396, ebbef66), none of which CI runs, on commit dc44d22 in 19
+CI (`.ci/run`) passed on commit 16deffd (the off-access step and its cases, the ECO passes'
+hold and slew targets and slew rounds) from a clean clone with an empty HOME in 21 minutes
+(later commits add run records and pictures only), on commit 7307013 in 26 minutes, on commit dc44d22 in 19
 minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
