@@ -46,14 +46,16 @@ if {$pass == 1} {
 }
 
 # Targets
-# Hold aims 6 ps above the 6 ps that the block keeps for flat timing at the top. In run
-# rel11b, aimed at 8 ps, the last pass's reroute took up to 3.6 ps from endpoints that it did
+# Hold aims 2 ps above the 6 ps that the block keeps for flat timing at the top, which is too
+# little: in run rel11b the last pass's reroute took up to 3.6 ps from endpoints that it did
 # not touch (clock wires rerouted beside its chains), and sign-off's extraction read 2.2 ps
-# less than the flow's (+2.2 ps at sign-off). Setup aims above zero because rerouting the
-# changed nets cost up to 7 ps (run pass3). The slew targets stand below the SDC's 0.32 ns
-# and 60 ps for the reroute.
+# less than the flow's (+2.2 ps at sign-off). Aimed at 12 ps, pass 1's hold repair put in 188
+# buffers and 3,653 cells changed, and the incremental global route of their nets stopped
+# with congestion (GRT-0116). Setup aims above zero because rerouting the changed nets cost
+# up to 7 ps (run pass3). The slew targets stand below the SDC's 0.32 ns and 60 ps for the
+# reroute.
 set setup_margin 10.0
-set hold_target 12.0
+set hold_target 8.0
 set signal_slew_target 300.0
 set signal_slew_limit 315.0
 set clock_slew_target 55.0
