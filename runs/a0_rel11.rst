@@ -287,6 +287,22 @@ had put three buffers in series on each of nine nets in the pass 1 above, at thr
 call. Commit ebbef66 gives each slew target one round; the run was stopped 11 minutes into
 pass 1, moved to it, and started again at 08:52, once more from its saved detailed route.
 
+At commit ebbef66, pass 1 split ``_011210_`` once (and 22 other nets), and its hold repair,
+aimed at 12 ps, found 3,818 endpoints under the aim and put in 188 buffers, for +12.0 ps on
+its estimate. Legalisation then placed 3,653 new or changed cells (1,822 at 8 ps, in the
+pass 1 above), up to 22.1 um from where they were made, and the incremental global route of
+their nets stopped the pass::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion report was not written. Why 188 buffers changed twice as many cells as the 8 ps
+aim was not read. Commit d036eba aims hold at 8 ps again and keeps the slew changes; run
+rel11b was moved to it and started again at 09:27 from its saved detailed route. Three
+attempts at the hold margin now stand (release 1.0, +1.9 ps; the 8 ps aim, +2.2 ps at
+sign-off; the 12 ps aim, stopped by congestion in pass 1), and the pending row hold_margin
+carries them. Keeping the clock wires fixed during the ECO routes, the cause found above, was
+not tried.
+
 Layout of run rel11b at commit 56c4797
 --------------------------------------
 

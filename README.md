@@ -95,20 +95,23 @@ Open:
   gave SIGNOFF FAIL on slew alone (27 checks passed): one register's QN net, 111 um to its
   far load, at 0.44 ns at SS. Setup was +1.5 ps and hold +2.2 ps at sign-off, and the
   project's checks put the port registers within 24.8 ps of the mean at SS and 15.5 ps at FF.
-  Commit 6991396 splits nets over 315 ps with less setup room and aims hold at 12 ps, and
-  commit ebbef66 gives the slew step one round a target, since a split net keeps its old
-  parasitics until the reroute and further rounds split it again. Run rel11b started again
-  at ECO pass 1 at commit ebbef66. No SIGNOFF PASS of the release 1.1 flow exists yet.
+  Commit 6991396 splits nets over 315 ps with less setup room, and commit ebbef66 gives the
+  slew step one round a target, since a split net keeps its old parasitics until the reroute
+  and further rounds split it again. Hold aimed at 12 ps (6991396) stopped pass 1 with
+  congestion in its incremental global route, so commit d036eba aims at 8 ps again. Run
+  rel11b started again at ECO pass 1 at commit d036eba at 09:27 on 2026-12-27. No SIGNOFF
+  PASS of the release 1.1 flow exists yet.
 - ECO routing on a whole block: in trial s2 the router stopped twice in a later round with
   DRT-1231, and the library's retry began the route again from its first round each time,
   about 45 minutes lost a stop. Each stopping pin carried a wire of an earlier route session
   that ends on the pin away from its access points. Since commit 63bde85 the ECO passes
   remove such wires before they route (65 nets on s2's pass-2 database, its four stopping
   pins among them). Run rel11b's three ECO routes and trial s3's two had no DRT-1231.
-- Hold margin: the ECO passes aimed at 8 ps left +2.2 ps at sign-off in run rel11b, since
-  the last reroute moved clock wires beside its chains (up to 3.6 ps on scan hops it did not
-  touch) and sign-off's extraction reads about 2 ps under the flow's. The ECO routes do not
-  keep the clock wires fixed; that was not tried.
+- Hold margin (pending row hold_margin): the ECO passes aimed at 8 ps left +2.2 ps at
+  sign-off in run rel11b, since the last reroute moved clock wires beside its chains (up to
+  3.6 ps on scan hops it did not touch) and sign-off's extraction reads about 2 ps under the
+  flow's. Aimed at 12 ps, ECO pass 1 stopped with congestion. The ECO routes do not keep the
+  clock wires fixed; that was not tried.
 - Until a release 1.1 run passes sign-off, release 1.0's open items stand: the project's
   port-register skew aim at SS (31.9 ps, run pass5f), the global-route gate (run pass5), hold
   of 1.9 ps at FF, and the items in `signoff/pending`. Run rel11b meets the first two on the
@@ -123,7 +126,8 @@ Open:
 
 CI (`.ci/run`) passed on commit 16deffd (the off-access step and its cases, the ECO passes'
 hold and slew targets and slew rounds) from a clean clone with an empty HOME in 21 minutes
-(later commits add run records and pictures only), on commit 7307013 in 26 minutes, on commit dc44d22 in 19
+(later commits add run records and pictures and set the ECO passes' hold aim back to
+8 ps in d036eba, which CI does not run), on commit 7307013 in 26 minutes, on commit dc44d22 in 19
 minutes, on commit b7478ff (the new clock, global-route and
 ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
 and hand-off manifests) in 17 minutes.
