@@ -80,7 +80,13 @@ Release 1.1 is in preparation. The flow at this commit changes, at their causes
   place of the five ECO stages; the register files' M4 pin gaps are closed during every
   route; the GDS is written with zero time stamps; the layout pictures are drawn anew
   (cells by unit with named macros, and the routing layers). The picture above is still
-  release 1.0's; the new pictures come from the release 1.1 run's final database.
+  release 1.0's; the new pictures come from the release 1.1 run's final database, and those
+  of run rel11b at commit 56c4797 are in `runs/layout_rel11b_cells.png` and
+  `runs/layout_rel11b_routing.png`.
+- Before each ECO route, the nets whose wires end on a pin away from its access points lose
+  their wires, since such a wire stopped the router with DRT-1231 rounds into a route (trial
+  s2). Nets over 315 ps of slew are split with less setup room than the 300 ps target asks,
+  and the slew step takes one round a target (run rel11b).
 
 Open:
 - The release 1.1 run (`runs/a0_rel11.rst`). Run rel11a, `make signoff FLOW_THREADS=8
