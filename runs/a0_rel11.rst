@@ -313,3 +313,26 @@ picture scripts (``flow/lib/cell_boxes.tcl`` with ``flow/lib/picture.py``, and
 SIGNOFF FAIL on slew above. They show the release 1.1 flow's layout; the README keeps release
 1.0's picture until a release 1.1 run passes sign-off. In the routing picture M6, drawn last,
 covers most of the layers under it.
+
+A1 rehearsal on run rel11b's final database at commit 56c4797
+-------------------------------------------------------------
+
+A clone at commit 56c4797 with a copy of run rel11b's build folder (A0 as signed off above,
+SIGNOFF FAIL on slew), ``make a1-spares a1-eco a1-gds ECO_THREADS=4 ECO_ROUTE_THREADS=4`` and
+then ``make -k a1-checks a1-spare-map a1-signoff``. The change rewired 19 nets through spare
+groups 246, 247 and 248; the router's own schedule left 7 markers after round 0, 2 after
+round 1 and none after round 2, with no DRT-1231, and the extraction read +1.5 ps of setup and
++4.4 ps of hold, as A0. Gate count: 2 spare gates for each change (limit 30).
+
+The make target's GDS comparison failed on every fill cell and on layers 1/0 and 31/0, because
+the copied folder's KLayout technology file gives its LEF paths relative to the folder where
+it was written, at another depth, so the A0 GDS that the target wrote again in the copy was
+streamed without the cells' LEFs (93.9 MB against 127.3 MB). Compared with the A0 GDS that
+run rel11b itself wrote, A1 differs only on M2 to M6 (108, 92, 24, 3 and 1 polygons, within
+x 128.6 to 138.6 um and y 18.0 to 23.7 um) and in 279 via instances, with 163,210 cell
+instances and 161 cells compared and none changed:
+``PASS gds-compare: differences only on routing layers (M2, M3, M4, M5, M6), no cell changed
+or moved``. A1's sign-off failed on the same slow net as A0's (``electrical``) and passed
+frozen, equivalence, bench, slack and LVS by the time this was written. The A1 ECO script has
+no off-access step, since it is an input of the global-route stage; its route relies on the
+library's DRT-1231 retry, which this route did not need.
