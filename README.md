@@ -101,6 +101,8 @@ Open:
   gave SIGNOFF FAIL on slew alone (27 checks passed): one register's QN net, 111 um to its
   far load, at 0.44 ns at SS. Setup was +1.5 ps and hold +2.2 ps at sign-off, and the
   project's checks put the port registers within 24.8 ps of the mean at SS and 15.5 ps at FF.
+  An A1 rehearsal on that final database routed with no marker, used 2 spare gates for each
+  change, and its GDS differs from the run's A0 GDS only on M2 to M6 and vias.
   Commit 6991396 splits nets over 315 ps with less setup room, and commit ebbef66 gives the
   slew step one round a target, since a split net keeps its old parasitics until the reroute
   and further rounds split it again. Hold aimed at 12 ps (6991396) stopped pass 1 with
