@@ -120,6 +120,10 @@ Open:
   3.6 ps on scan hops it did not touch) and sign-off's extraction reads about 2 ps under the
   flow's. Aimed at 12 ps, ECO pass 1 stopped with congestion. The ECO routes do not keep the
   clock wires fixed; that was not tried.
+- Slew (pending row slew_adm_record): after the restarted run's ECO pass 2 at commit d036eba,
+  the flow's extraction still reads two admission-register QN nets over 0.32 ns (399.6 and
+  355.4 ps); pass 3 and sign-off of that run have not run. This run's figures after pass 1
+  are in that row and in no run record yet.
 - Until a release 1.1 run passes sign-off, release 1.0's open items stand: the project's
   port-register skew aim at SS (31.9 ps, run pass5f), the global-route gate (run pass5), hold
   of 1.9 ps at FF, and the items in `signoff/pending`. Run rel11b meets the first two on the
