@@ -19,7 +19,7 @@ DETAIL_OPENROAD := env FLOW_THREADS=$(DETAIL_ROUTE_THREADS) BVJR_ROUTE_END_ITER=
 bvjr-cts: $(BVJR)/6_cts.odb
 bvjr-grt: $(BVJR)/7_grt.odb
 bvjr-route: $(BVJR)/8_route.odb
-bvjr-eco: $(BVJR)/8_eco_3.odb
+bvjr-eco: $(BVJR)/8_eco_last.odb
 bvjr-final: $(BVJR)/9_final.gds $(BVJR)/9_final.v
 
 # Clock tree, macro clock pins and repair at both corners
@@ -62,9 +62,18 @@ $(BVJR)/8_eco_3.inputs: $(BVJR)/8_eco_2.odb FORCE
 $(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
 	BVJR_ECO_PASS=$* $(RUN_STAGE) eco_$* $(BVJR)/8_eco_$*.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
 
+# Setup misses left by the passes, mended by Vt swaps that move no wire
+# (flow/bizerte_vjr/eco_last.tcl)
+$(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_3.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco_vt.tcl constraints/bizerte_vjr_func.sdc \
+	  $(BVJR_COMMON)
+
+$(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs
+	$(RUN_STAGE) eco_last $(BVJR)/8_eco_last.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_last.tcl
+
 # Fill, final netlist and DEF
-$(BVJR)/9_final.inputs: $(BVJR)/8_eco_3.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_3.odb flow/bizerte_vjr/finish.tcl flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
+$(BVJR)/9_final.inputs: $(BVJR)/8_eco_last.odb FORCE
+	@$(STAMP) $@ $(BVJR)/8_eco_last.odb flow/bizerte_vjr/finish.tcl flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc $(BVJR_COMMON)
 
 $(BVJR)/9_final.odb $(BVJR)/9_final.v $(BVJR)/9_final.def &: $(BVJR)/9_final.inputs
 	$(RUN_STAGE) final $(BVJR)/9_final.log $(DETAIL_OPENROAD) flow/bizerte_vjr/finish.tcl

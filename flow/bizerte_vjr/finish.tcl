@@ -3,7 +3,7 @@
 source flow/bizerte_vjr/setup.tcl
 source flow/lib/openroad.tcl
 set clock_tree_built 1
-open_stage $build_dir/8_eco_3.odb
+open_stage $build_dir/8_eco_last.odb
 
 # Fill
 # The placer fills a gap only with cells of its neighbours' implant (DPL-0050 otherwise), so

@@ -88,6 +88,16 @@ else
   failed=$((failed + 1))
 fi
 
+# The last ECO's swaps keep every outline and pin (tests/cases/eco_vt_swaps.tcl)
+CHECK_ODB="$placed" $openroad tests/cases/eco_vt_swaps.tcl > "$work/eco_vt_swaps.log" 2>&1
+status=$?
+if grep -q '^listed ' "$work/eco_vt_swaps.log"; then
+  expect eco_vt_swaps '^FAIL eco-vt-swap: .*of another outline or pins' $status "$work/eco_vt_swaps.log"
+else
+  echo "FAIL eco_vt_swaps: the Vt swap was not listed, see $work/eco_vt_swaps.log"
+  failed=$((failed + 1))
+fi
+
 # Threshold voltages
 if build vt_slvt_swap tests/cases/vt_slvt_swap.tcl CHECK_ODB="$placed" CASE_ODB="$work/vt_slvt_swap.odb"; then
   CHECK_ODB="$work/vt_slvt_swap.odb" $openroad scripts/check_vt.tcl > "$work/vt_slvt_swap.log" 2>&1
