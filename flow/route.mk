@@ -65,7 +65,7 @@ $(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
 # Setup misses left by the passes, mended by Vt swaps that move no wire
 # (flow/bizerte_vjr/eco_last.tcl)
 $(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_3.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco_vt.tcl constraints/bizerte_vjr_func.sdc \
+	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl constraints/bizerte_vjr_func.sdc \
 	  $(BVJR_COMMON)
 
 $(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs

@@ -9,14 +9,11 @@ proc inst_masters {} {
   return $masters
 }
 
+# Outline and pin shapes, with equal shapes numbered alike (pin_shape in flow/lib/eco.tcl)
 proc master_shapes {master} {
   set found [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend found [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
+    lappend found [$mterm getName] [pin_shape $mterm]
   }
   return $found
 }

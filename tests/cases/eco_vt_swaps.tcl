@@ -1,6 +1,7 @@
 # A Vt swap must be listed, and a swap to another outline refused (flow/lib/eco_vt.tcl)
 source flow/bizerte_vjr/setup.tcl
 source flow/lib/openroad.tcl
+source flow/lib/eco.tcl
 source flow/lib/eco_vt.tcl
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
