@@ -65,10 +65,10 @@ are defined in the testbench document, section Runs.
        8.3 ps, port registers up to 46.5 ps from the mean) and on the routed and extracted
        run pass5f: strip within 14.2 ps at SS, port registers within 28.2 ps at FF and
        31.9 ps at SS, over the 30 ps aimed at on seven release output registers, so this
-       stays open; sign-off's clock check passes on run pass5f. On the release 1.1 flow,
-       run rel11b's routed and extracted final database (commit 56c4797): strip within
-       18.0 ps at SS, port registers within 24.8 ps at SS and 15.5 ps at FF; that run's
-       sign-off failed on slew, so the row stays open until a release 1.1 run passes
+       was open on release 1.0; sign-off's clock check passes on run pass5f. On the release
+       1.1 flow, run rel11b's routed and extracted final database at commit 0a0d024, which
+       gives SIGNOFF PASS: strip within 14.4 ps at SS, port registers within 23.4 ps at SS
+       and 14.7 ps at FF (``runs/a0_rel11.rst``)
    * - R7
      - The turned descriptor macros had no proven pin or supply access: R90 faces their
        pins south against the core edge, and their M4 supply strips run parallel to M5.
@@ -119,7 +119,7 @@ are defined in the testbench document, section Runs.
      - About 140 groups, 10.5 um apart; the flops are not ``dont_touch``.
      - the project's spare script on the placed design (2.33% of cell area, farthest point
        13.1 um from a complete group) and on run pass5f's routed final database (2.23%,
-       13.67 um); run rel11b's final database (commit 56c4797) 2.20%, 14.14 um
+       13.67 um); run rel11b's final database at commit 0a0d024 (SIGNOFF PASS) 2.20%, 14.14 um
    * - S1
      - After a core reset alone, an engine still returns a verdict for a record sent
        before the reset. Slot 5 is given to a new descriptor that names the same engine,
@@ -285,8 +285,8 @@ a0-stag, and ran nothing. It found F1 to F5.
        its parasitics stood; the clock and global-route stages now keep the ready nets from
        repair, read the SDC after their estimates and repair hold to a margin
        (``runs/a0_rel11_prep.rst``). Runs rel11a and rel11b pass the gate at 8 threads
-       (setup +20.1 ps, hold 0.0 ps, no overflow, A1 dry run +613.9 and +237.7 ps). Open
-       until a release 1.1 run passes sign-off.
+       (setup +20.1 ps, hold 0.0 ps, no overflow, A1 dry run +613.9 and +237.7 ps), and
+       run rel11b at commit 0a0d024 gives SIGNOFF PASS with the gate passed.
      - runs pass1, pass3a, pass3 and pass5, rel11a and rel11b (``7_grt_gate.txt``, A1 dry run)
    * - F4
      - The order classes' gated head registers were clocked 93 ps early against a plain

@@ -21,7 +21,7 @@ hand-off.
    * - item
      - value
    * - die outline, width x height
-     - 371.952 x 80.190 um (run pass5f, ``scripts/integration_figures.tcl`` on its final database)
+     - 371.952 x 80.190 um (run rel11b at commit 0a0d024, ``scripts/integration_figures.tcl`` on its final database)
 
 ``make a0-views`` (and ``make a1-views`` for revision A1) writes the hand-off views of the
 final database into the build folder's ``views/``. They are the abstract LEF, the netlist,
@@ -33,7 +33,7 @@ Pins
 ----
 
 Every signal pin is on one of three edges. Nothing is placed on the east edge. The counts
-below were read from the final database of run pass5f (the same as run pass5c's: the last ECO stages move no pin or strap) and follow from the ports of the
+below were read from the final database of run rel11b at commit 0a0d024 (the same as release 1.0's run pass5f) and follow from the ports of the
 interface specification.
 
 .. list-table::
@@ -65,7 +65,7 @@ the edge and at least 1 um clear of the x-span of every macro, so the chip's eng
 should face its quarter. Within an engine's pins the dispatch pins come first from the west,
 with ``E_disp_ready`` and ``E_disp_valid`` in the middle of ``E_disp_data``, and then the
 verdict pins, with ``E_vrd_ready`` and ``E_vrd_valid`` in the middle of ``E_vrd_data``.
-In run pass5f the north pins stand at a median pitch of 0.384 um and never closer than
+In run rel11b the north pins stand at a median pitch of 0.384 um and never closer than
 0.096 um (two M5 tracks); the south and west pins stand at 0.096 um.
 The exact positions are those of the abstract LEF. Signals use M1 to M7 inside the block,
 so the chip can route over it on M8 and M9.
@@ -98,9 +98,14 @@ inside the block, so the chip needs no relation between them. Setup is timed at 
 
 The block builds its own clock trees from the two west pins. The port budgets count from
 the mean clock arrival at the block's registers, which the timing models carry. The
-registers next to the ports are aimed to lie within 30 ps of that mean: run pass5f has them
-within 31.9 ps at SS (the aim is missed and open; sign-off's own port-skew check passes) and
-28.2 ps at FF.
+registers next to the ports are aimed to lie within 30 ps of that mean: run rel11b has them
+within 23.4 ps at SS and 14.7 ps at FF on its extracted final database.
+
+Hold inside the block is +5.3 ps at FF at sign-off (run rel11b, on an input of the
+``u_vrd_mal`` store register file; every other endpoint keeps 6.8 ps or more). The block
+aims to keep 6 ps for the chip's flat timing, where hold inside a block has read 4 to 6 ps
+worse than in the block alone, so the chip should expect to mend a few hold paths inside
+this block in flat timing, or to time it with its own views.
 
 The ``func`` mode holds ``scan_en`` low. In the ``shift`` mode ``scan_en`` is high and
 both clocks run at 10 ns. There are 8 scan chains, 7 on ``clk`` (``scan_in[6:0]`` to
@@ -151,7 +156,7 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, which run from south to
 north. Each strap is 0.544 um wide, and each 10.8 um of pitch, from an offset of 2.0 um,
-holds one strap of each supply 0.4 um apart. Run pass5f has 34 straps of each supply.
+holds one strap of each supply 0.4 um apart. Run rel11b has 34 straps of each supply.
 
 The chip grid must meet every M7 strap of both supplies at least every 20 um along the
 strap, with the feed point centred on the strap. The block's static IR drop is limited to
@@ -219,9 +224,9 @@ expects to use for mirror copies in the traffic manager.
 Spare map
 ---------
 
-The block holds spare groups on a grid over the free core (in run pass5f 250 groups with
-the four below, spare cells 2.23% of the cell area, every point within 13.67 um of a
-complete group), and four more that are placed before detailed placement beside the logic
+The block holds spare groups on a grid over the free core (in run rel11b spare cells are
+2.20% of the cell area with the four below, every point within 14.14 um of a complete
+group), and four more that are placed before detailed placement beside the logic
 that A1 changes. Two stand beside the credit unit's stop test, one for each registered
 copy of it, and two beside the release combine, one at the gates that read the data-loss
 enforce bit and one between the enforce and audit registers. These four are fixed in

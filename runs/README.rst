@@ -306,6 +306,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 1,822, 110 and 75 cells new or changed by the ECO passes (102 and 50 hold chains)
      - not recorded
      - ``a0_rel11.rst``
+   * - rel11b (d036eba to 0a0d024)
+     - 320
+     - rel11b started again at ECO pass 1 at d036eba from its saved detailed route, moved to f99042d and 0a0d024 (the last ECO stage); the first last-stage version left 63 nets open at sign-off and was stopped; at 0a0d024 SIGNOFF PASS (28 passed, lock compared) and ``make signoff`` exit 0
+     - +2.5, +0.4, -1.3 (after ECO passes 1 to 3), +8.4 (last ECO stage), +8.4 (sign-off)
+     - -1.3 (after pass 3), 0.0 (sign-off)
+     - -3.3, +3.4, +3.9 (after ECO passes 1 to 3, FF with SS pin capacitances), +5.3 (sign-off)
+     - 0 at 0.25
+     - 0 after each ECO pass (10, 12 and 7 rounds); the last stage moves no wire
+     - 1,805, 137 and 38 cells new or changed by the ECO passes (123 and 34 hold chains), 18 Vt swaps
+     - 56.0% (final database)
+     - ``a0_rel11.rst``
    * - s2
      - 320
      - trial: ECO pass 2 with the corrected hold search on rel11a's pass 1 database; stopped on its third route attempt after two mid-route DRT-1231 stops
@@ -332,7 +343,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose
 figures after detailed routing come from the flow's own extraction except those marked sign-off. Run pass5f is the first SIGNOFF PASS
-of A0. Run pass1 finished detailed routing capped and not
+of A0, and run rel11b at 0a0d024 the first on the release 1.1 flow. Run pass1 finished detailed routing capped and not
 converged; runs pass3 (``a0_pass3.rst``) and pass5 routed to no marker and reached sign-off. Runs clock-3 (``clock_trial.rst``) and the
 stacked trials stacked-1 to stacked-4 (specification, section Floorplan) are recorded
 elsewhere.

@@ -248,13 +248,15 @@ Hold: the worst endpoints after pass 3 are scan hops into the dlp and app dispat
 all with over 800 ps of setup). None was chained in pass 3: each stood above 8 ps at its
 start. On ``entry_data[306]`` the capture clock arrived 4.0 ps later after pass 3's route,
 since the marker rounds rerouted the clock nets beside the new chains
-(``clkbuf_2_3_0_clk/Y`` 12.8 to 13.4 fF, ``clkbuf_3_7__f_clk`` 28.7 to 31.7 ps). Sign-off's
-extraction read 2.2 ps where the flow's read 4.4 ps on the worst endpoint. Pass 1's hold
+(``clkbuf_2_3_0_clk/Y`` 12.8 to 13.4 fF, ``clkbuf_3_7__f_clk`` 28.7 to 31.7 ps). Sign-off read
+2.2 ps where the flow read 4.4 ps on the worst endpoint; the extractions are equal, and the
+difference lies in how the flow reads its SPEF (section on hold at FF below). Pass 1's hold
 repair leaves a wall of endpoints just above its margin (on pass 1's result 102 endpoints under 8 ps,
 976 under 10 ps and 2,042 under 12 ps in func mode), so a reroute's few ps move many of them.
 Commit 6991396 aims hold at 12 ps in every pass, 6 ps above the block's margin for the route's
-3.6 ps and the 2.2 ps between the two extractions. Keeping the clock wires fixed during the
-ECO routes would remove the first of these at its cause; it was not tried.
+3.6 ps and the 2.2 ps between the flow's and sign-off's readings. Keeping the clock wires in
+place during the ECO routes would remove the first of these at its cause; it was not tried
+(the sign-off tool's notes say that the router moves FIXED wires too).
 
 Trial s3: trial s2's pass-2 database through the off-access step, then pass 3
 -------------------------------------------------------------------------------
@@ -336,3 +338,187 @@ or moved``. A1's sign-off failed on the same slow net as A0's (``electrical``) a
 frozen, equivalence, bench, slack and LVS by the time this was written. The A1 ECO script has
 no off-access step, since it is an input of the global-route stage; its route relies on the
 library's DRT-1231 retry, which this route did not need.
+
+Run rel11b at commit d036eba, and the last ECO stage
+----------------------------------------------------
+
+Run rel11b started again at 09:27 on 2026-12-27 from its saved detailed route at commit
+d036eba (hold aimed at 8 ps, nets over 315 ps split with less setup room, one slew round a
+target). Its clone was moved to later commits that change documents only, and then to
+f99042d and 0a0d024, which add the last ECO stage between pass 3 and the final stage. The
+stamps kept every stage before it each time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - start (setup / hold, ps)
+     - edits
+     - route
+     - result on the flow's extraction
+     - time
+   * - 1
+     - -32.0 / -6.5
+     - one idle hold buffer out, setup and hold repair, 5 clock sinks, one clock buffer moved, 1,805 cells
+     - 3,608 nets, 6,822 markers to 0 in 10 rounds
+     - +2.5 / -3.3
+     - 4,121 s
+   * - 2
+     - +2.5 / -3.3
+     - 123 hold chains, slew steps, 137 cells
+     - 287 nets, 2,247 markers to 0 in 12 rounds
+     - +0.4 / +3.4
+     - 4,623 s
+   * - 3
+     - +0.4 / +3.4
+     - 34 hold chains, two splits, two steps, 38 cells
+     - 88 nets, 671 markers to 0 in 7 rounds
+     - -1.3 / +3.9
+     - 2,458 s
+   * - last
+     - -1.3 / +3.9
+     - 18 Vt swaps
+     - none (63 wires kept)
+     - +8.4 / +3.9
+     - about 7 min
+
+Slew. The admission registers' QN nets each drive an inverter 42 to 46 um west of the
+register (``_072146_`` for ``adm_record[52]``), which drives loads up to 172 um further on.
+The slew step steps a driver up before it splits a net, so the passes took these inverters
+from INVx5 to INVx13. A larger inverter at the end of a long wire barely moves its own net's
+slew, and its input loads the register's QN net, whose SDFHx1 cannot step (the larger scan
+flops are dont-use): after pass 2, ``_011163_`` (QN of ``adm_record[53]``, INVx11 at its far
+end) read 399.6 ps. Pass 3 split that net and the 172 um load of ``adm_record[52]``, and no
+signal net read over 320 ps after it. The order of stepping and splitting stays as it is and
+is listed as a weakness.
+
+Setup. Pass 3 put a hold buffer on ``pick_policy[2]/D`` (hold 6.3 ps) where setup kept
+31.3 ps, over the hold step's 20 ps of setup room. The buffer costs 34.1 ps at SS, so the
+routed pass read -1.3 ps. The run went on through the final stage to sign-off::
+
+   FAIL  slack        35 of 36 items passed, 304 s
+        fail setup/func/SS: -0.001328 ns (at least 0), u_order.head_valid[1]$_SDFF_PP0_/QN to pick_policy[2]$_DFFE_PP_/D; 1 of 23859 endpoints miss, by 0.001328 ns in all
+   SIGNOFF FAIL bizerte_vjr (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slew, DRC, LVS, routing and IR drop passed, and hold read +5.3 ps at sign-off. The setup
+room that the hold step asks should count the buffer's own delay at SS. That is left and
+listed, since a change to the ECO passes starts them again from pass 1.
+
+The last ECO stage (``flow/bizerte_vjr/eco_last.tcl``) mends a setup miss left by the
+passes with Vt swaps alone. An ASAP7 cell and its other-Vt twins differ only in their
+implant layers, so a swap moves no pin and keeps every wire. The hold buffers are kept from
+the swaps, and the stage fails on any change other than a master of the same outline and pin
+shapes (``flow/lib/eco_vt.tcl``, case eco_vt_swaps in ``make check-cases``). Its first
+version (f99042d) closed the global router's incremental session, which took the wires of
+every net of the swapped cells. Sign-off read 63 nets open (``lvs`` opens, ``parasitics``),
+and the run was stopped. Since 0a0d024 the stage keeps the wires and puts them back with the
+ECO library's ``keep_wires`` and ``reroute_changed_nets``, and fails if more nets lack wires
+after it than before (63 against 0 on the first version's database). The resizer swapped
+18 cells on the failing path to SLVT, for +8.4 ps at SS.
+
+Sign-off at commit 0a0d024, on the final database made from the last ECO stage's (``make
+signoff`` in the clone, lock folder beside it)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 336 s
+   SIGNOFF PASS bizerte_vjr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run rel11b at 0a0d024
+     - release 1.0 (run pass5f)
+   * - setup at SS
+     - +8.4 ps
+     - +3.0 ps
+   * - hold at FF, func and shift
+     - +5.3 ps (``u_vrd_mal.u_store1`` ``wdata_in[21]``; next +6.8 ps)
+     - +1.9 ps
+   * - clock slew
+     - 41.5 ps
+     - 44.5 ps
+   * - port skew (sign-off's check)
+     - 20.2 ps
+     - 31.9 ps
+   * - power at TT on the workload
+     - 113.5 mW
+     - 113.3 mW
+   * - static IR drop
+     - 1.469%
+     - 1.468%
+   * - cells, utilization
+     - 70,120, 56.0%
+     - 68,404
+   * - wire length
+     - 711,580 um
+     - 703,980 um
+
+Slew, DRC (no marker outside the 15 stock classes), LVS and routing passed. ``make signoff``
+then ran the project's checks on the final database and its extraction, and all passed:
+spares 2.20% with the farthest point 14.14 um from a group, SLVT 1.01% by count, port
+registers at most 23.4 ps from the mean at SS and 14.7 ps at FF (clk; pclk 8.6 and 5.9 ps),
+strip skew 14.4 ps, clock slew 53.5 ps at SS, 47.9 ps at TT and 46.0 ps at FF, the IR model,
+scan (8 chains over 1,575 shift cycles) and X propagation. The global-route gate passed
+(+20.1 ps, 0.0 ps, no overflow), and ``make signoff`` exited with status 0. The run's stages
+are those of a clean clone of b5436e4 up to the detailed route, moved by content stamps to
+later commits whose changes reach only the ECO passes and the stages after them; each stage
+ran on inputs equal to commit 0a0d024's.
+
+Hold at FF in the flow's sessions and at sign-off
+-------------------------------------------------
+
+Every stage of the flow reads the Liberty of SS and then of FF in one session, reads its SPEF
+once for both scenes, and judges setup at SS and hold at FF there. Read that way, each net's
+reduced load model carries the pin capacitances of the corner read first, and the FF scene
+times with SS pin capacitances. This was read on run rel11b's final database at commit
+56c4797 with the flow's extraction, which equals sign-off's net by net (the same rules and
+via resistances; ``clk`` holds 5.28 fF of wire in both). The hold path is sign-off's worst,
+the scan hop into ``u_disp_dlp.entry_data[272]``; in the flow's session its clock nets show
+0.24 fF less load at FF than at sign-off (``clk``, 6.15 against 6.39 fF), the difference
+between BUFx12's input at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - hold at FF, ``entry_data[272]/SI`` (ps)
+     - setup at SS, worst (ps)
+   * - SS, then FF, SPEF read once (the flow)
+     - +4.69
+     - +1.51
+   * - SS, then FF, SPEF read for each corner
+     - +2.25
+     - +1.51
+   * - FF, then SS, SPEF read once
+     - +2.25
+     - -30.65
+   * - FF alone
+     - +2.25
+     - 
+   * - SS alone
+     - 
+     - +1.51
+   * - sign-off (one corner a session)
+     - +2.2
+     - +1.5
+
+So every hold figure at FF that the flow's stages and the ECO passes report was taken with SS
+pin capacitances, and the ECO passes aimed their hold repair with it. The error runs both
+ways: on the pass-3 database above the flow read +3.9 ps and sign-off +5.3 ps, on other
+endpoints. The record of run rel11b at 56c4797 put the difference down to the extraction, and
+that was wrong. Setup at SS is right in the flow's sessions, since SS is read first. Reading
+the SPEF with ``read_spef -corner`` for each corner is the fix; it changes every stage that
+reads a SPEF (the ECO passes, the last ECO stage and the final report) and is not in release
+1.1. The project's skew and clock-slew checks already read one SPEF a corner: a version of
+both that judges each corner in a session of its own gave every register and pin row of
+their reports unchanged on the same database, so they stay as they are. The hand-off views
+are written one corner a session.
+
+The same one-corner-first reading reaches the port budgets: the SDC takes each port's
+reference register at the mean clock arrival, which a two-corner session finds at SS, so the
+FF scene's input delays count from another register than sign-off's FF session does. With
+placement estimates on the same database, hold at FF on port inputs read -5,233 ps in total over 588 endpoints in
+a two-corner session against -2,031 ps over 303 in an FF session (``ids_vrd_data[0]`` to
+``u_slot_array.vrd_slot[0]``, -17.5 against +0.1 ps, with every cell delay equal). This is
+listed with the pin capacitances; sign-off's figures stand.
