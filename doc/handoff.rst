@@ -37,47 +37,41 @@ file and a ``SOURCE`` file that names the commit. Each holds:
 State of the hand-off
 ---------------------
 
-A0 is signed off: run pass5f gives SIGNOFF PASS for ``bizerte_vjr`` (run record
-``runs/a0_pass5f.rst``; ``make signoff`` in a clean clone of commit 5a4a75e moved on to
-commit 48d9509 before its last stages ran). Its folder was written with ``make a0-handoff``
-from that run's final database (22 files); the integration figures read from it are those
-of the integration notes.
+A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared
+(run record ``runs/a0_rel11.rst``; ``make signoff`` in a clean clone of commit b5436e4,
+moved by content stamps to commit 0a0d024 before its ECO passes, last ECO stage and final
+stage ran, so that every stage ran on that commit's inputs). ``make signoff`` exits with
+status 0: the project's own checks and the global-route gate pass too. Its folder was
+written with ``make a0-handoff`` from that run's final database; the integration figures
+read from it are those of the integration notes.
 
-Signed off for A0 by run pass5f's sign-off (27 checks pass, none open): design, bench,
+Signed off for A0 by run rel11b's sign-off (28 checks pass, none open): lock, design, bench,
 coverage, mutants, gate-level simulation, size, equivalence, RTL, structure, crossings,
-placement, macros, grid, routing (no fault), power (113.3 mW at TT on the workload), static
-IR drop (1.468%, limit 2%), DRC (no marker in a non-stock class), LVS (no short or open),
-corners, parasitics, setup (+3.0 ps at SS), hold (+1.9 ps at FF), clocks (clock-pin slew
-44.5 ps at TT against 60 ps; sign-off's port skew), electrical (no slew, capacitance or
-fanout miss), SDC, constraints, exceptions and goals.
+placement, macros, grid, routing (no fault), power (113.5 mW at TT on the workload), static
+IR drop (1.469%, limit 2%), DRC (no marker in a non-stock class), LVS (no short or open),
+corners, parasitics, setup (+8.4 ps at SS), hold (+5.3 ps at FF), clocks (clock-pin slew
+41.5 ps against 60 ps; sign-off's port skew 20.2 ps), electrical (no slew, capacitance or
+fanout miss), SDC, constraints, exceptions and goals. The project's checks on the same
+database: port registers within 23.4 ps of the mean at SS and 14.7 ps at FF, spares 2.20%
+with every point within 14.14 um of a group, SLVT 1.01%, scan and X propagation.
 
-Open for A0, with figures from run pass5f:
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-   * - port-register skew, aimed at 30 ps (project check)
-     - 31.9 ps at SS on seven release output registers, 28.2 ps at FF
-   * - the flow's global-route gate
-     - missed in run pass5 (-19.7 ps setup, -12.1 ps hold at global route), so
-       ``make signoff`` exits with an error after a passing sign-off
+Open for A0: hold at FF keeps +5.3 ps, under the 6 ps that the block aims to keep for the
+chip's flat timing (one endpoint, an input of the ``u_vrd_mal`` store register file; the
+next keeps 6.8 ps).
 
 A1 is signed off: ``make a1-signoff`` (sign-off with ``--record``) in the same folder at
-the same commit, on the A1 database that ``eco/a1_eco.tcl`` made from run pass5f's, gives
-SIGNOFF PASS for ``bizerte_vjr_a1`` (28 checks passed, among them frozen, equivalence,
-routing, DRC, LVS, setup +3.0 ps and hold +1.9 ps). It uses 4 spare gates (2 for each change,
-limit 30) in spare groups 246, 247 and 248, and its GDS differs from A0's only on M2 to M5
-and vias, with no cell changed or moved. Its folder was written with ``make a1-handoff``
-(22 files).
+the same commit, on the A1 database that ``eco/a1_eco.tcl`` made from run rel11b's, gives
+SIGNOFF PASS for ``bizerte_vjr_a1`` (29 checks passed, among them frozen, equivalence,
+routing, DRC, LVS, setup +8.4 ps and hold +5.3 ps). It uses 4 spare gates (2 for each change,
+limit 30) in spare groups 246, 247 and 248, and its GDS differs from A0's only on M2 to M6
+and 263 vias, with no cell changed or moved. Its folder was written with ``make a1-handoff``.
+Open for A1: the hold margin, as for A0.
 
-Release 1.0 is commit 48d9509, whose flow made both revisions' databases. The large files
-(GDS, DEF, SPEF, netlists, timing models) are rebuilt by the make targets above and are not
-in the repository; ``runs/handoff/a0`` and ``runs/handoff/a1`` hold each folder's
+Release 1.1 is the flow of commit 0a0d024, which made both revisions' databases; release
+1.0 (commit 48d9509, run pass5f) stays buildable at its commit. The large files (GDS, DEF,
+SPEF, netlists, timing models) are rebuilt by the make targets above and are not in the
+repository; ``runs/handoff/a0`` and ``runs/handoff/a1`` hold each folder's
 ``MANIFEST.sha256`` and ``SOURCE`` as written, with its spare map, integration figures and
 abstract. These copies were taken from the folders that ``scripts/handoff.sh`` wrote.
-
-Open for A1: the port-register skew aim at SS and the global-route gate, as for A0.
 
 ``signoff/pending`` lists each open item with its cause and the attempts made.
