@@ -24,8 +24,9 @@ passed, frozen, equivalence and LVS among them): 4 spare gates in spare groups 2
 19 nets rerouted with no marker left and no DRT-1231, and its GDS differs from A0's only on
 M2 to M6 and 263 vias, no cell changed or moved. Release 1.1 is this commit's flow (commit
 0a0d024 for every stage; later commits change documents, check cases and the recorded
-figures only), and the hand-off folders of both revisions were written from a clean clone of
-the commit that holds their manifests (`runs/handoff/`).
+figures only), and the hand-off folders of both revisions were written with `make a0-handoff a1-handoff`
+in run rel11b's clone from a clean tree at commit d4bdfc1, which their `SOURCE` files name
+(manifests in `runs/handoff/`).
 The table gives run rel11b's sign-off figures on extracted parasitics at commit 0a0d024
 unless it names another source; the routing layers are in `runs/layout_rel11b_final_routing.png`.
 
