@@ -465,6 +465,35 @@ are those of a clean clone of b5436e4 up to the detailed route, moved by content
 later commits whose changes reach only the ECO passes and the stages after them; each stage
 ran on inputs equal to commit 0a0d024's.
 
+A1, views and hand-offs of run rel11b at commit 0a0d024
+-------------------------------------------------------
+
+In run rel11b's clone, still at commit 0a0d024: ``make a1-spares a1-eco a1-gds
+ECO_THREADS=4 ECO_ROUTE_THREADS=8``, then ``make -k a1-checks a1-spare-map a1-signoff`` with
+the same thread counts. ``eco/a1_eco.tcl`` chose spare groups 247 and 246 for the credit
+change and 248 for the data-loss change, rewired 19 nets, and its route left 10 markers after
+round 0, 4 after rounds 1 and 2 and none at the end, with no DRT-1231. On the flow's extraction A1
+reads +8.4 ps of setup and +3.9 ps of hold, as A0. Gate count: 2 spare gates for each change
+(limit 30). GDS comparison against the A0 GDS of the same folder::
+
+   changed M2 (20/0): 93 polygons, 0.354 um2, within (128.646, 17.964)-(138.582, 23.346) um
+   changed M3 (30/0): 88 polygons, 0.645 um2, within (128.664, 17.859)-(138.582, 23.346) um
+   changed M4 (40/0): 26 polygons, 0.344 um2, within (128.636, 17.856)-(138.585, 23.016) um
+   changed M5 (50/0): 3 polygons, 0.140 um2, within (128.688, 17.856)-(137.016, 23.016) um
+   changed M6 (60/0): 1 polygons, 0.064 um2, within (128.684, 19.776)-(130.684, 19.808) um
+   263 via instances differ; 163207 cell instances and 162 cells compared, 0 cells changed
+   PASS gds-compare: differences only on routing layers (M2, M3, M4, M5, M6), no cell changed or moved
+   SIGNOFF PASS bizerte_vjr_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+A1's sign-off gives A0's setup (+8.4 ps), hold (+5.3 ps) and 113.5 mW. ``make -j4 a0-views``
+and ``make -j4 a1-views`` wrote the six timing views of each revision, one corner and mode a
+session. The recorded figures were committed (d4bdfc1), the clone was moved to that commit,
+which changes no stage input, and ``make a0-handoff a1-handoff`` wrote both folders from its
+clean tree (22 files each, ``SOURCE``: 0 tracked files changed); their manifests are in
+``runs/handoff/``. The pictures ``runs/layout_rel11b_final_cells.png`` and
+``runs/layout_rel11b_final_routing.png`` are ``make bvjr-picture`` on the final database;
+in the routing picture M6, drawn last, covers most of the layers under it.
+
 Hold at FF in the flow's sessions and at sign-off
 -------------------------------------------------
 
@@ -522,3 +551,17 @@ placement estimates on the same database, hold at FF on port inputs read -5,233 
 a two-corner session against -2,031 ps over 303 in an FF session (``ids_vrd_data[0]`` to
 ``u_slot_array.vrd_slot[0]``, -17.5 against +0.1 ps, with every cell delay equal). This is
 listed with the pin capacitances; sign-off's figures stand.
+
+Run rel11c: the deciding run from a clean clone of commit 4ce7e25
+-----------------------------------------------------------------
+
+Run rel11b's stages up to the detailed route ran at b5436e4, and its later stages at the
+commits that changed them, so it is not one ``make signoff`` from a clean checkout of the
+release commit. Run rel11c is that run: ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8
+DETAIL_ROUTE_THREADS=10`` in a clean clone of commit 4ce7e25, its build folder linked to an
+empty folder under ``/var/cache`` and the lock folder beside it, started at 16:08 on
+2026-12-27. It stays at that commit and resumes from its last saved stage after a stop.
+Every stage of rel11b repeated byte for byte where a clean clone ran it again (run rel11a
+against rel11b through the detailed route), so rel11c is expected to give rel11b's
+databases, and its hand-off manifests are to be compared with rel11b's; neither has been
+shown yet.

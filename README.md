@@ -87,6 +87,12 @@ revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the pr
 check, the global-route gate missed).
 
 Open:
+- The deciding run (`runs/a0_rel11.rst`, run rel11c): run rel11b is not one `make signoff`
+  from a clean checkout of the release commit, since its stages ran at the commits that
+  changed them. Run rel11c, `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
+  DETAIL_ROUTE_THREADS=10` in a clean clone of commit 4ce7e25 with the lock folder beside it,
+  started at 16:08 on 2026-12-27; its A1, views and hand-offs follow, and its manifests are
+  to be compared with run rel11b's. It has not finished.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off, against the 6 ps that the
   block keeps for flat timing at the top. The flow's sessions read the SPEF once for both
   corners, so their FF scene times with SS pin capacitances, and the ECO passes aimed hold
@@ -114,13 +120,12 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 16deffd (the off-access step and its cases, the ECO passes'
-hold and slew targets and slew rounds) from a clean clone with an empty HOME in 21 minutes
-(later commits add run records and pictures and set the ECO passes' hold aim back to
-8 ps in d036eba, which CI does not run), on commit 7307013 in 26 minutes, on commit dc44d22 in 19
-minutes, on commit b7478ff (the new clock, global-route and
-ECO stages) in 18 minutes, and on commit be65898 (release 1.0's documents
-and hand-off manifests) in 17 minutes.
+CI (`.ci/run`) passed on commit 4ce7e25 (release 1.1 with its last ECO stage, the mended IR
+cases and the hand-off manifests) from a clean clone with an empty HOME in 15 minutes.
+Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
+and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
+stages after it. The own-check cases (`make check-cases-own`, not in CI) were run on run
+rel11b's placed database at commit bb39260: 22 of 22 bad inputs refused.
 
 ## Layout of the repository
 
