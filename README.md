@@ -125,7 +125,7 @@ cases and the hand-off manifests) from a clean clone with an empty HOME in 15 mi
 Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
 and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
 stages after it. The own-check cases (`make check-cases-own`, not in CI) were run on run
-rel11b's placed database at commit bb39260: 22 of 22 bad inputs refused.
+rel11b's placed database at commit 4ce7e25: 22 of 22 bad inputs refused.
 
 ## Layout of the repository
 
