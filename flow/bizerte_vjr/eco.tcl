@@ -117,7 +117,7 @@ if {$step eq "report"} {
   } else {
     extract_to ${prefix}_after.spef
   }
-  read_spef ${prefix}_after.spef
+  read_parasitics ${prefix}_after.spef
   read_sdc $func_sdc
   report_stage_timing ${prefix}_timing.rpt
   report_slews ${prefix}_slew.rpt $clock_slew_target $signal_slew_target
@@ -132,7 +132,7 @@ set_dont_use $dont_use_cells
 if {[llength [$block getObstructions]]} {
   error "$start_odb holds [llength [$block getObstructions]] obstructions; each route removes those that it makes"
 }
-read_spef ${prefix}_before.spef
+read_parasitics ${prefix}_before.spef
 # Port budgets from the register at the mean of the extracted clock arrivals
 read_sdc $func_sdc
 puts "pass $pass on $start_odb"

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
 # The wires stay as pass 3 left them, so its extraction holds
-read_spef $build_dir/8_eco_3_after.spef
+read_parasitics $build_dir/8_eco_3_after.spef
 read_sdc $func_sdc
 report_stage_timing ${prefix}_before.rpt
 

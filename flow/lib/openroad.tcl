@@ -139,10 +139,19 @@ proc extract_to {spef} {
   write_spef $spef
 }
 
+# The kit gives one set of extraction rules, so one SPEF serves both corners, but it is read
+# once for each. Read once for both, each net's load model keeps the pin capacitances of the
+# corner whose Liberty was read first, and FF timed hold with SS pin capacitances (run
+# rel11b: +4.69 ps on a path where sign-off and a read for each corner give +2.25 ps).
+proc read_parasitics {spef} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Final netlist, DEF and database in a folder, then timing on their extracted parasitics. A
-# failed report takes the outputs away again, so that make runs the stage once more. The
-# kit gives one set of extraction rules, so both corners take the same SPEF. extra is a
-# script for more reports, run at global level.
+# failed report takes the outputs away again, so that make runs the stage once more. extra is
+# a script for more reports, run at global level.
 proc write_final {folder {extra {}}} {
   global func_sdc
   write_verilog $folder/9_final.v
@@ -150,7 +159,7 @@ proc write_final {folder {extra {}}} {
   save_stage $folder/9_final.odb
   if {[catch {
     extract_to $folder/9_final.spef
-    read_spef $folder/9_final.spef
+    read_parasitics $folder/9_final.spef
     read_sdc $func_sdc
     report_stage_timing $folder/9_final_timing.rpt
     uplevel #0 $extra
