@@ -67,8 +67,11 @@ limit 30) in spare groups 246, 247 and 248, and its GDS differs from A0's only o
 and 263 vias, with no cell changed or moved. Its folder was written with ``make a1-handoff``.
 Open for A1: the hold margin, as for A0.
 
-Release 1.1 is the flow of commit 0a0d024, which made both revisions' databases; release
-1.0 (commit 48d9509, run pass5f) stays buildable at its commit. The large files (GDS, DEF,
+Both revisions' databases were made by the flow of commit 0a0d024. Commit ac38030 then
+changed how the flow reads its SPEF (hold at FF timed with FF pin capacitances), and the run
+of that flow from a clean checkout, run rel11d, has not finished; its hand-off will replace
+these folders if it passes. Release 1.0 (commit 48d9509, run pass5f) stays buildable at its
+commit. The large files (GDS, DEF,
 SPEF, netlists, timing models) are rebuilt by the make targets above and are not in the
 repository; ``runs/handoff/a0`` and ``runs/handoff/a1`` hold each folder's
 ``MANIFEST.sha256`` and ``SOURCE`` as written, with its spare map, integration figures and

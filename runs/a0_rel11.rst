@@ -537,9 +537,29 @@ pin capacitances, and the ECO passes aimed their hold repair with it. The error 
 ways: on the pass-3 database above the flow read +3.9 ps and sign-off +5.3 ps, on other
 endpoints. The record of run rel11b at 56c4797 put the difference down to the extraction, and
 that was wrong. Setup at SS is right in the flow's sessions, since SS is read first. Reading
-the SPEF with ``read_spef -corner`` for each corner is the fix; it changes every stage that
-reads a SPEF (the ECO passes, the last ECO stage and the final report) and is not in release
-1.1. The project's skew and clock-slew checks already read one SPEF a corner: a version of
+the SPEF with ``read_spef -corner`` for each corner is the fix. Commit ac38030 makes it
+(``read_parasitics`` in ``flow/lib/openroad.tcl``, used by the ECO passes, the last ECO stage
+and the final report), after run rel11b. On rel11b's final database the two readings give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF read
+     - worst hold at FF (ps)
+     - endpoints under 6 / 8 / 10 / 12 ps
+     - worst setup at SS (ps)
+   * - once for both corners (run rel11b's flow)
+     - +3.93
+     - 1 / 7 / 825 / 1,881
+     - +8.43
+   * - once for each corner (commit ac38030)
+     - +5.33
+     - 1 / 25 / 517 / 1,443
+     - +8.43
+
+On copies of rel11b's databases at ac38030, the last ECO stage made the same 18 swaps and
+read +5.3 ps of hold, and ECO pass 3's edit step started from +5.0 ps of hold (+3.4 ps
+before) and buffered 38 endpoints (34 before). The project's skew and clock-slew checks already read one SPEF a corner: a version of
 both that judges each corner in a session of its own gave every register and pin row of
 their reports unchanged on the same database, so they stay as they are. The hand-off views
 are written one corner a session.
@@ -552,16 +572,20 @@ a two-corner session against -2,031 ps over 303 in an FF session (``ids_vrd_data
 ``u_slot_array.vrd_slot[0]``, -17.5 against +0.1 ps, with every cell delay equal). This is
 listed with the pin capacitances; sign-off's figures stand.
 
-Run rel11c: the deciding run from a clean clone of commit 4ce7e25
------------------------------------------------------------------
+Runs rel11c and rel11d: the deciding run from a clean clone
+-----------------------------------------------------------
 
 Run rel11b's stages up to the detailed route ran at b5436e4, and its later stages at the
 commits that changed them, so it is not one ``make signoff`` from a clean checkout of the
-release commit. Run rel11c is that run: ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8
-DETAIL_ROUTE_THREADS=10`` in a clean clone of commit 4ce7e25, its build folder linked to an
+release commit. Run rel11c was that run for commit 4ce7e25: ``make signoff FLOW_THREADS=8
+ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in a clean clone, its build folder linked to an
 empty folder under ``/var/cache`` and the lock folder beside it, started at 16:08 on
-2026-12-27. It stays at that commit and resumes from its last saved stage after a stop.
-Every stage of rel11b repeated byte for byte where a clean clone ran it again (run rel11a
-against rel11b through the detailed route), so rel11c is expected to give rel11b's
-databases, and its hand-off manifests are to be compared with rel11b's; neither has been
-shown yet.
+2026-12-27. Its synthesis netlist and its placement, clock-tree and global-route databases
+and reports (``5_place.odb``, ``6_cts.odb``, ``6_cts_port_skew.rpt``, ``7_grt.odb``,
+``7_grt_gate.txt``, ``7_grt_timing.rpt``) equal rel11b's byte for byte; its floorplan and
+grid databases differ in bytes from rel11b's, which was not read further, since the
+placement built on them is equal. It was stopped in detailed routing at 16:59, when commit
+ac38030 changed how every session reads its SPEF (section on hold at FF above), and run rel11d, the same
+command in a clean clone of ac38030, started at 16:59. Rel11d's stages through global
+routing read no SPEF, so they are expected to equal rel11b's again; its ECO passes aim hold
+with FF pin capacitances and so differ from rel11b's. Neither run has finished.

@@ -22,11 +22,13 @@ commit (`make a1-spares a1-eco a1-gds ECO_THREADS=4 ECO_ROUTE_THREADS=8`, then `
 a1-checks a1-spare-map a1-signoff`), gives SIGNOFF PASS for `bizerte_vjr_a1` (29 checks
 passed, frozen, equivalence and LVS among them): 4 spare gates in spare groups 246 to 248,
 19 nets rerouted with no marker left and no DRT-1231, and its GDS differs from A0's only on
-M2 to M6 and 263 vias, no cell changed or moved. Release 1.1 is this commit's flow (commit
-0a0d024 for every stage; later commits change documents, check cases and the recorded
-figures only), and the hand-off folders of both revisions were written with `make a0-handoff a1-handoff`
-in run rel11b's clone from a clean tree at commit d4bdfc1, which their `SOURCE` files name
-(manifests in `runs/handoff/`).
+M2 to M6 and 263 vias, no cell changed or moved. The hand-off folders of both revisions were
+written with `make a0-handoff a1-handoff` in run rel11b's clone from a clean tree at commit
+d4bdfc1, which their `SOURCE` files name (manifests in `runs/handoff/`); every stage input
+there equals commit 0a0d024's. Commit ac38030 then changed how the flow reads its SPEF, so
+that hold at FF is timed with FF pin capacitances (below); the figures here are from the flow
+before that change, and the deciding run of the flow at this commit, run rel11d, has not
+finished.
 The table gives run rel11b's sign-off figures on extracted parasitics at commit 0a0d024
 unless it names another source; the routing layers are in `runs/layout_rel11b_final_routing.png`.
 
@@ -81,25 +83,31 @@ described above. Its flow changes release 1.0's at their causes (`runs/a0_rel11_
   300 ps target asks, and the slew step takes one round a target.
 - The GDS is written with zero time stamps. The layout pictures show cells by unit with
   named macros, and the routing layers.
+- Since commit ac38030, after run rel11b, every session that reads a SPEF reads it once for
+  each corner, so that hold at FF is timed with FF pin capacitances as sign-off times it.
 
 Release 1.0 is commit 48d9509 and stays buildable at that commit; it signed off both
 revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the project's
 check, the global-route gate missed).
 
 Open:
-- The deciding run (`runs/a0_rel11.rst`, run rel11c): run rel11b is not one `make signoff`
+- The deciding run (`runs/a0_rel11.rst`, run rel11d): run rel11b is not one `make signoff`
   from a clean checkout of the release commit, since its stages ran at the commits that
-  changed them. Run rel11c, `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
-  DETAIL_ROUTE_THREADS=10` in a clean clone of commit 4ce7e25 with the lock folder beside it,
-  started at 16:08 on 2026-12-27; its A1, views and hand-offs follow, and its manifests are
-  to be compared with run rel11b's. It has not finished.
-- Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off, against the 6 ps that the
-  block keeps for flat timing at the top. The flow's sessions read the SPEF once for both
-  corners, so their FF scene times with SS pin capacitances, and the ECO passes aimed hold
+  changed them. Run rel11c, that run for commit 4ce7e25, repeated rel11b's synthesis,
+  placement, clock tree and global route byte for byte and was stopped in detailed routing
+  when commit ac38030 changed the flow. Run rel11d, `make signoff FLOW_THREADS=8
+  ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of ac38030 with the lock folder
+  beside it, started at 16:59 on 2026-12-27; its sign-off, A1, views and hand-offs follow. It
+  has not finished.
+- Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
+  6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
+  both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
   with those figures (on one path +4.7 ps in the flow against +2.25 ps with the SPEF read for
-  each corner, equal to sign-off). Reading the SPEF for each corner is the fix; it changes
-  every stage that reads a SPEF and is not in release 1.1. The port budgets in a two-corner
-  session also count from the register at the SS mean, which moves hold on port paths at FF.
+  each corner, equal to sign-off). Since commit ac38030 every session reads the SPEF once for
+  each corner; on copies of rel11b's databases this reads +5.3 ps as sign-off does, and ECO
+  pass 3 then buffers 38 endpoints where it buffered 34. Whether that reaches 6 ps is for run
+  rel11d to show. The port budgets in a two-corner session also count from the register at
+  the SS mean, which moves hold on port paths at FF; that is not changed.
 - The slew step steps a driver up before it splits its net. On the admission registers' long
   QN nets this took the far inverters to INVx13 and loaded the registers' own QN nets
   (399.6 ps after pass 2); pass 3's splits mended it, and sign-off found no pin over.
