@@ -10,7 +10,7 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 
 ![cells by unit, macros outlined and named, of run rel11b at commit 0a0d024: SIGNOFF PASS](runs/layout_rel11b_final_cells.png)
 
-Revision A0 is signed off on the release 1.1 flow: run rel11b gives SIGNOFF PASS for
+Revision A0 is signed off on the flow of commit 0a0d024: run rel11b gives SIGNOFF PASS for
 `bizerte_vjr` (28 checks passed with the lock compared, none open; `runs/a0_rel11.rst`), and
 `make signoff` exits with status 0, since the project's own checks and the global-route gate
 pass as well. The run is `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
@@ -59,8 +59,10 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Release 1.1 is signed off for revision A0 by run rel11b (`runs/a0_rel11.rst`); A1 on it is
-described above. Its flow changes release 1.0's at their causes (`runs/a0_rel11_prep.rst`):
+Release 1.1 is in its deciding run. Run rel11b signed off both revisions on the flow of
+commit 0a0d024 (`runs/a0_rel11.rst`), and run rel11d runs the flow of commit ac38030 from a
+clean checkout. The release 1.1 flow changes release 1.0's at their causes
+(`runs/a0_rel11_prep.rst`):
 - Clock stage: port registers more than 12 ps from the mean clock arrival move, by leaf, to a
   leaf buffer of their own fed from a nearby branch under the same clock gate that carries
   no macro clock buffer, two new leaves a branch. The skew is reported per port group and
