@@ -130,8 +130,9 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 4ce7e25 (release 1.1 with its last ECO stage, the mended IR
-cases and the hand-off manifests) from a clean clone with an empty HOME in 15 minutes.
+CI (`.ci/run`) passed on commit e2ced8b (the SPEF read for each corner) and on commit 4ce7e25
+(the last ECO stage, the mended IR cases and the hand-off manifests), each from a clean clone
+with an empty HOME in 15 minutes.
 Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
 and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
 stages after it. The own-check cases (`make check-cases-own`, not in CI) were run on run
