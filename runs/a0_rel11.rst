@@ -587,5 +587,7 @@ grid databases differ in bytes from rel11b's, which was not read further, since 
 placement built on them is equal. It was stopped in detailed routing at 16:59, when commit
 ac38030 changed how every session reads its SPEF (section on hold at FF above), and run rel11d, the same
 command in a clean clone of ac38030, started at 16:59. Rel11d's stages through global
-routing read no SPEF, so they are expected to equal rel11b's again; its ECO passes aim hold
-with FF pin capacitances and so differ from rel11b's. Neither run has finished.
+routing read no SPEF, and its ``5_place.odb``, ``6_cts.odb``, ``7_grt.odb``,
+``7_grt_gate.txt`` and ``7_grt_timing.rpt`` equal rel11b's byte for byte; its detailed route
+started at 17:45. Its ECO passes aim hold with FF pin capacitances and so will differ from
+rel11b's. Neither run has finished.
