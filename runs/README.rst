@@ -317,6 +317,28 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 1,805, 137 and 38 cells new or changed by the ECO passes (123 and 34 hold chains), 18 Vt swaps
      - 56.0% (final database)
      - ``a0_rel11.rst``
+   * - rel11c
+     - 320
+     - clean clone of 4ce7e25 (``make signoff``, lock folder beside it); synthesis, placement, clock tree and global route equal rel11b's byte for byte; stopped in detailed routing when ac38030 changed the flow
+     - +20.1 (global route)
+     - 
+     - 0.0 (global route)
+     - 0 at 0.25
+     - not reached
+     - 
+     - not recorded
+     - ``a0_rel11.rst``
+   * - rel11d
+     - 320
+     - clean clone of ac38030 (``make signoff``, lock folder beside it), the deciding run of the flow that reads each SPEF for each corner; placement, clock tree and global route equal rel11b's byte for byte; in detailed routing at the session's stop, resumes from the saved global route
+     - +20.1 (global route)
+     - 
+     - 0.0 (global route)
+     - 0 at 0.25
+     - not reached
+     - 
+     - not recorded
+     - ``a0_rel11.rst``
    * - s2
      - 320
      - trial: ECO pass 2 with the corrected hold search on rel11a's pass 1 database; stopped on its third route attempt after two mid-route DRT-1231 stops
