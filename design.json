@@ -64,9 +64,9 @@
       "+test=cover",
       "+test=cover_varied",
       "+test=apb",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=resets"
+      "+test=core_reset,reset_settings",
+      "+test=apb_reset,policy_cut",
+      "+test=resets,quarantine_hold"
     ]
   },
   "spec": "doc/interface.rst",

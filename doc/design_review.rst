@@ -212,8 +212,10 @@ credit pool, the quarantine, the counter rules and the reset lengths) and found 
    * - C4
      - An APB reset cleared the core's settings copy and could restart or end a quarantine.
      - medium
-     - The APB reset clears only the handshake flops of the receiver.
-     - bench ``test=apb_reset`` and ``test=resets``
+     - The APB reset clears only the handshake flops of the receiver, and the settings
+       handshake runs through it. The core takes the quarantine length from the first copy
+       after a core reset; later copies change only ``ADMIT``.
+     - bench ``test=quarantine_hold``, ``test=apb_reset`` and ``test=resets``
    * - C5
      - A credit window fixed to the cycle could drop the traffic manager's first credits,
        and with no pool a lost credit stalls A1 for good.

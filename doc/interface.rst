@@ -10,7 +10,9 @@ Ports
 -----
 
 Every port except the clocks, resets and scan ports is registered next to its pin. Transfers
-on valid/ready ports happen at a rising edge of ``clk`` at which both are high.
+on valid/ready ports happen at a rising edge of ``clk`` at which both are high. An edge
+number given for an output names the ``clk`` edge at which its register changes; the
+receiver samples the new value at the next edge.
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +285,16 @@ only while the count is above 4, so at least four credits are always left unused
 
 The time from the edge that accepts the last expected verdict at the pins to the edge that
 sends ``rel_valid`` is 8 cycles when the descriptor is its class's head, a credit is
-available and no other class is picked. A descriptor whose mask is zero leaves 8 cycles
+available and no other class is picked, and one cycle more when a policy access holds the
+pick. A descriptor whose mask is zero leaves 8 cycles
 after its admission at the earliest.
 
 Registers
 ---------
 
-The APB port is an APB3 slave on ``pclk``. Registers not listed, and addresses that are not word aligned, read as zero and answer
-with ``apb_pslverr``; writes to read-only registers are ignored without an error. Bits not
+The APB port is an APB3 slave on ``pclk``. An access to an address not listed, or not word
+aligned, completes in its first access cycle with ``apb_pslverr``; a read returns zero and a
+write has no effect. Writes to read-only registers are ignored without an error. Bits not
 listed in a register read as zero and ignore writes.
 Register accesses complete with ``apb_pready`` high in the first access cycle. Accesses to
 the policy table cross to the core and hold ``apb_pready`` low until the core answers.
@@ -353,19 +357,22 @@ so the high word returned is that of the last low word read. The event counters 
    * - 10
      - stall cycle: ``desc_tvalid`` high and ``desc_tready`` low while the core is out of reset
 
-An event reaches its counter within 6 ``pclk`` cycles. Counters wrap at 2^48. Every
-event is counted, including those in the last cycles before a core reset; the core's
-counts are cleared only by the APB reset.
+An event reaches its counter within 6 ``pclk`` cycles. Counters wrap at 2^48. Counts made
+before a core reset are kept, and the core's counts are cleared only by the APB reset. A
+transfer that a port takes after ``rst_n`` falls, before the port goes low, may or may not
+be counted.
 
 The settings ``CTRL`` and ``QUIET`` are held on the APB side and copied to the core by a
-request and acknowledge handshake. ``STATUS[1]`` is high while a copy is in flight.
+request and acknowledge handshake. ``STATUS[1]`` is high while a copy is in flight. After a
+write that changes ``CTRL`` or ``QUIET``, ``STATUS[1]`` reads 1 until the core holds the new
+value.
 
 A policy access crosses to the core, which performs it in a cycle in which no release reads
 the policy macro. Releases picked before the write read the old entry, releases picked
 after it the new one, and between the APB write's first cycle and its ``apb_pready`` the
 choice is free. A read returns the entry as last written. An access to the policy table while
 the core is in reset, as ``STATUS[0]`` shows, ends at once with ``apb_pslverr`` and has no
-effect.
+effect. ``STATUS[0]`` clears at most 5 ``pclk`` cycles after ``rst_n`` rises.
 
 Resets
 ------
@@ -399,18 +406,24 @@ registers a few edges after the pin, so the core's ports behave as follows, coun
   at the latest until the core leaves reset. Transfers at earlier edges complete normally
   on the outside and are lost inside, like any transfer in flight at a reset.
 - After ``rst_n`` rises, ``E_vrd_ready`` is high again from edge 8 at the latest.
-  ``desc_tready`` stays low until the settings have been copied again (at most 12 ``pclk``
-  cycles) and ``QUIET`` more cycles have passed.
+  With ``CTRL.ADMIT`` set, ``desc_tready`` rises no earlier than ``QUIET`` ``clk`` cycles and
+  no later than ``QUIET`` ``clk`` cycles plus 12 ``pclk`` cycles after ``rst_n`` is sampled
+  high.
 
-An APB access during ``presetn`` is not answered, and the APB port answers normally from
-the first ``pclk`` edge after ``presetn`` rises plus 4 edges.
+Counting the first ``pclk`` edge at which ``presetn`` is sampled low as edge 0,
+``apb_pready`` is low from edge 4 while ``presetn`` is low; an access answered before edge 4
+completes normally. The APB port answers normally from the first ``pclk`` edge after
+``presetn`` rises plus 4 edges.
 
-After a core reset the APB side copies ``CTRL`` and ``QUIET`` to the core again. The core
-then keeps ``desc_tready`` low for ``QUIET`` cycles, so that an engine can return every
+After a core reset the APB side copies ``CTRL`` and ``QUIET`` to the core again, with the
+values that the registers hold when the core reset ends. A copy in flight when ``rst_n``
+falls is dropped. The core then keeps ``desc_tready`` low for ``QUIET`` cycles, so that an engine can return every
 verdict for a record sent before the reset. Those verdicts find no slot valid and are
 dropped and counted as unexpected. The integration must keep ``QUIET`` above the longest
 engine latency. A verdict for a pre-reset record that arrives after the quarantine could be
 taken for a new descriptor in the same slot, since a verdict carries only the slot number.
+The quarantine lasts the ``QUIET`` of the first copy that the core takes after the core
+reset. A later copy, from a write or from an APB reset, does not change it.
 
 A core reset alone does not clear the event counters, and counts made before it are kept.
 A policy access that is waiting for the core when a core reset begins ends with
@@ -418,9 +431,10 @@ A policy access that is waiting for the core when a core reset begins ends with
 
 An APB reset alone clears ``CTRL``, ``QUIET`` and the counters. ``CTRL.ADMIT`` returns to 0,
 so admission closes until software opens it again, while descriptors already admitted are
-released as normal. The core keeps its quarantine state. After an APB reset the counters
-read zero and count from there. A policy write whose access is cut by an APB reset may or
-may not take effect.
+released as normal. The core keeps its quarantine state, and a settings copy in flight
+completes before the reset values are copied. After an APB reset the counters read zero and
+count from there. A policy write whose access is cut by an APB reset may or may not take
+effect, and no other entry changes.
 
 A descriptor or verdict in flight at a core reset is lost without a release, and the
 classifier and engines must treat it as such.

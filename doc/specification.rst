@@ -38,12 +38,14 @@ Slot count and latency cover
 ----------------------------
 
 ``NSLOTS`` may be set from 320 to 512 and is planned at 512. Slot numbers stay 9 bits wide
-and the memories keep their full size at every count. A slot is held from its admission
-(A1) to its release read (V5), which is the engine latency plus the block's own cycles:
-A1 to A3 (2), the engine's dispatch and verdict port registers (about 2), V0 to V5 (5) and
-the free-map turnaround (1). At one descriptor a cycle, NSLOTS slots therefore cover an
-engine latency of about NSLOTS - 10 cycles, 502 cycles or 558 ns at 512 slots. The cover
-scales with the count (310 cycles at 320 slots).
+and the memories keep their full size at every count. Engine latency is counted from the
+``clk`` edge at which the engine takes the dispatch record to the edge at which the block
+takes its verdict. A slot is held from its admission (A1) to its release read (V5), which is
+that latency plus the block's own cycles: 4 from the admission to the dispatch take (A1 to
+A3 and the dispatch port register), and about 6 from the verdict's take to the free slot
+(V0 to V5 and the free-map turnaround). At one descriptor a cycle, NSLOTS slots therefore
+cover an engine latency of about NSLOTS - 10 cycles, 502 cycles or 558 ns at 512 slots. The
+cover scales with the count (310 cycles at 320 slots).
 
 The slot count is set after the first synthesis so that the block comes nearest to 50,000
 standard cells as placed. The figure and the setting are recorded in the runs table and in
@@ -89,9 +91,9 @@ leaves the free list when it becomes a candidate, and a bank's candidate holds i
 row from then on, so the search needs no mask of the candidates. When the search finds
 nothing, a slot read at that edge becomes the candidate at once in the bank it was read
 from, and in the other bank if it has a row of its own there. When no read
-decides, the allocator steers by the free count, which keeps the banks balanced. At a low
-rate, for example, consecutive admissions take slots 0, 1, 2 and 3, alternately in banks 0
-and 1.
+decides, the allocator steers by the free count, which keeps the banks balanced. At 320
+slots and a low rate, for example, consecutive admissions take slots 0, 1, 2 and 3,
+alternately in banks 0 and 1.
 
 The admission waits in a cycle in which the bank that is not read has no usable slot. This
 happens in two cases:
@@ -105,8 +107,10 @@ happens in two cases:
   release from one bank lets an admission into the other.
 - Every free slot shares its row in that bank with a descriptor that lies there. The 192
   slots with rows of their own in that bank are then all in flight, so this is seen only
-  near the cover. The bench's ``test=cover`` (engine latencies from ``NSLOTS`` - 112 to
-  ``NSLOTS`` - 12) measures 100.0%, a descriptor admitted in every cycle of its window. With
+  near the cover. The bench's ``test=cover`` draws engine latencies from ``NSLOTS`` - 116 to
+  ``NSLOTS`` - 16 cycles, and a verdict that waits behind another at its engine's port is
+  taken later, so the latencies taken span ``NSLOTS`` - 116 to ``NSLOTS`` (204 to 320 cycles
+  with seed 1). It measures 100.0%, a descriptor admitted in every cycle of its window. With
   latencies closer to the cover, where fewer than about five slots stay free, this case
   still costs some admission cycles. The bench has no run there.
 
@@ -267,8 +271,11 @@ cover of 512 slots.
 An APB reset alone clears ``CTRL``, ``QUIET``, the counters and a policy access in flight, and
 then copies the reset values of the settings to the core. ``CTRL.ADMIT`` resets to 0, so
 admission closes until software opens it again; admitted descriptors are still released.
-The reset clears only the handshake flops of the core's settings receiver, not the core's
-copy or its quarantine, so an APB reset during a quarantine neither restarts nor ends it.
+The settings handshake runs through the APB reset, so a copy in flight completes first. The
+reset clears only the handshake flops of the core's settings receiver, not the core's copy
+or its quarantine. The core takes the quarantine length from the first copy after a core
+reset, and later copies change only ``ADMIT``, so an APB reset during a quarantine neither
+restarts, ends nor lengthens it.
 ``CTRL.ADMIT`` resets to 0 because the policy table has no reset value: software writes the
 policies first and then opens admission.
 

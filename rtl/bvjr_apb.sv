@@ -57,7 +57,6 @@ module bvjr_apb (
   } pol_state_t;
 
   logic                   core_in_reset;
-  logic                   core_in_reset_q;
   logic                   set_acked;
   logic                   pol_acked;
   logic [EVENTS*8-1:0]    gray_sync;
@@ -84,7 +83,6 @@ module bvjr_apb (
   logic [47:0]            count_selected;
   logic [31:0]            read_data;
   logic                   setting_changed;
-  logic                   core_reset_fall;
   logic                   set_launch;
   logic                   pol_abort;
   logic                   pol_take;
@@ -128,7 +126,9 @@ module bvjr_apb (
   end
 
   // Address decode
-  assign start = apb_psel && !started;
+  // A transfer that the master dropped may still finish its policy handshake, so a new one
+  // waits for it.
+  assign start = apb_psel && !started && pol_state == POL_IDLE;
   assign aligned = apb_paddr[1:0] == 2'b00;
   assign word = apb_paddr[11:2];
   assign hit_ctrl = aligned && word == 10'h000;
@@ -172,8 +172,8 @@ module bvjr_apb (
   // Transfer tracking
   // A transfer is taken in the first cycle in which it is seen, even in its access
   // phase. One that began while this block was still in reset is then answered late
-  // instead of never. A master that drops psel ends the transfer whatever its state, so a
-  // transfer cut short never blocks the next one.
+  // instead of never. A master that drops psel ends the transfer whatever its state, and
+  // no answer is given for it.
   always_ff @(posedge pclk) begin
     if (prst || !apb_psel) begin
       started <= 1'b0;
@@ -212,7 +212,7 @@ module bvjr_apb (
         apb_prdata <= '0;
       end
 
-      if (pol_abort) begin
+      if (pol_abort && started) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
         apb_prdata <= '0;
@@ -222,7 +222,7 @@ module bvjr_apb (
         apb_prdata <= {4'b0, pol_rdata};
       end
 
-      if (pol_state == POL_ANSWER) begin
+      if (pol_state == POL_ANSWER && started) begin
         apb_pready <= 1'b1;
         apb_pslverr <= core_in_reset;
         if (core_in_reset) begin
@@ -252,19 +252,14 @@ module bvjr_apb (
   end
 
   // Settings transfer
-  // A core reset clears the core's copy, so the falling edge of the synchronised level
-  // queues a resend of the current values.
-  always_ff @(posedge pclk) begin
-    core_in_reset_q <= core_in_reset;
-  end
-
-  assign core_reset_fall = core_in_reset_q && !core_in_reset;
-  assign set_launch = set_state == SET_IDLE && set_pending && !set_acked;
+  // While the core is in reset a copy in flight is dropped and none is launched, so the
+  // first copy after the reset carries the values held when it ends. The core takes the
+  // quarantine length from that copy. The handshake runs through the APB reset, so that an
+  // APB reset after the core reset cannot cut that copy and send the reset values first.
+  assign set_launch = set_state == SET_IDLE && set_pending && !set_acked && !prst && !core_in_reset;
 
   always_ff @(posedge pclk) begin
-    if (prst) begin
-      set_pending <= 1'b1;
-    end else if (setting_changed || core_reset_fall) begin
+    if (prst || core_in_reset || setting_changed) begin
       set_pending <= 1'b1;
     end else if (set_launch) begin
       set_pending <= 1'b0;
@@ -279,7 +274,7 @@ module bvjr_apb (
   end
 
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (core_in_reset) begin
       set_state <= SET_IDLE;
       set_req <= 1'b0;
     end else begin
@@ -309,12 +304,15 @@ module bvjr_apb (
   end
 
   // Policy access
+  // The fields are taken in the transfer's first cycle, while psel is high. An access whose
+  // psel drops before its request is raised is dropped, since the bus may then carry
+  // another slave's transfer.
   // The answer waits two cycles after the read data is taken. A core reset changes the
   // acknowledge and read data no sooner than one clk cycle after core_rst rises, so if the
   // data was already disturbed when it was taken, the synchronised level shows the reset by
   // then and the access ends with an error instead.
   always_ff @(posedge pclk) begin
-    if (pol_state == POL_WAIT && !pol_acked) begin
+    if (start && hit_policy) begin
       pol_write <= apb_pwrite;
       pol_addr <= apb_paddr[7:2];
       pol_wdata <= apb_pwdata[27:0];
@@ -336,13 +334,19 @@ module bvjr_apb (
           end
         end
         POL_WAIT: begin
-          if (!pol_acked) begin
+          if (!apb_psel) begin
+            pol_state <= POL_IDLE;
+          end else if (!pol_acked) begin
             pol_state <= POL_LOAD;
           end
         end
         POL_LOAD: begin
-          pol_req <= 1'b1;
-          pol_state <= POL_REQUEST;
+          if (!apb_psel) begin
+            pol_state <= POL_IDLE;
+          end else begin
+            pol_req <= 1'b1;
+            pol_state <= POL_REQUEST;
+          end
         end
         POL_REQUEST: begin
           if (pol_acked) begin

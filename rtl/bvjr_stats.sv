@@ -36,7 +36,7 @@ module bvjr_stats (
   logic                   take;
   logic                   received;
   logic                   admit_copy;
-  logic [15:0]            quiet_copy;
+  logic [15:0]            quiet_length;
   logic [15:0]            quiet_elapsed;
   logic                   quiet_reached;
   logic                   quarantine_over;
@@ -105,10 +105,12 @@ module bvjr_stats (
   end
 
   // Settings copy
-  // QUIET is only read once a copy has arrived, so its register needs no reset.
+  // The quarantine length comes from the first copy after the core reset. Later copies,
+  // from a write or an APB reset, change only ADMIT. The length is only read once a copy
+  // has arrived, so its register needs no reset.
   always_ff @(posedge clk) begin
-    if (take) begin
-      quiet_copy <= set_quiet;
+    if (take && !received) begin
+      quiet_length <= set_quiet;
     end
   end
 
@@ -123,9 +125,7 @@ module bvjr_stats (
   end
 
   // Quarantine
-  // The length is compared with the latest copy, so a QUIET written during the core
-  // reset still sets the length even when an older copy arrived first.
-  assign quiet_reached = quiet_elapsed >= quiet_copy;
+  assign quiet_reached = quiet_elapsed >= quiet_length;
 
   always_ff @(posedge clk) begin
     if (reset) begin

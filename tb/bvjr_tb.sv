@@ -233,6 +233,16 @@ module bvjr_tb;
   realtime core_fall_time;
   int status_reset_falls;
 
+  // Policy access cut by an APB reset
+  bit cut_request;
+  bit cut_write;
+  int cut_index;
+  logic [27:0] cut_value;
+  int cut_other;
+  logic [27:0] cut_other_value;
+  real cut_fall_ns;
+  bit cut_in_access;
+
   // Clocks
 
   initial begin
@@ -1136,6 +1146,48 @@ module bvjr_tb;
       if (open_cycle - rise_cycle < quiet || open_cycle - rise_cycle > quiet + slack) begin
         fail($sformatf("quarantine of %0d cycles, expected %0d to %0d", open_cycle - rise_cycle, quiet, quiet + slack));
       end
+    end
+  endtask
+
+  // Admission after the last core reset with quarantine quiet. An ADMIT write from cycle
+  // admit_start to its apb_pready at cycle admit_end (both -1 when ADMIT was kept) is copied
+  // within the same slack as the settings after a core reset, and no descriptor may be
+  // accepted between cycle closed_from and the write.
+  task automatic check_opening(int quiet, int admit_start, int admit_end, int closed_from, string what);
+    int earliest;
+    int latest;
+    int admitted;
+    int first;
+
+    // Nothing accepted while ADMIT is 0
+    if (closed_from > 0 && admit_start >= closed_from) begin
+      admitted = model.admit_sum[admit_start] - model.admit_sum[closed_from - 1];
+      if (admitted > 0) begin
+        first = closed_from;
+        while (model.admit_sum[first] == model.admit_sum[closed_from - 1]) begin
+          first++;
+        end
+        fail($sformatf("%0d descriptors accepted with CTRL.ADMIT at 0, the first %0d cycles after rst_n rose (%s)",
+                       admitted, first - rise_cycle, what));
+      end
+    end
+
+    earliest = rise_cycle + quiet;
+    latest = (admit_end > earliest) ? admit_end : earliest;
+    latest += quarantine_slack;
+    while (open_cycle < 0 && cycle <= latest) begin
+      tick();
+    end
+    if (open_cycle < 0) begin
+      fail($sformatf("desc_tready still low %0d cycles after the core reset (QUIET %0d, %s)",
+                     cycle - rise_cycle, quiet, what));
+      return;
+    end
+    $display("cycle %0d: desc_tready rose %0d cycles after rst_n, QUIET %0d, %s", cycle,
+             open_cycle - rise_cycle, quiet, what);
+    if (open_cycle < earliest || open_cycle > latest) begin
+      fail($sformatf("desc_tready rose %0d cycles after rst_n, expected %0d to %0d (QUIET %0d, %s)",
+                     open_cycle - rise_cycle, earliest - rise_cycle, latest - rise_cycle, quiet, what));
     end
   endtask
 
@@ -2878,6 +2930,291 @@ module bvjr_tb;
     check_counters();
   endtask
 
+  // A policy access cut by an APB reset that falls fall_ns after its setup phase starts, or
+  // after its first access cycle. The master is reset too and drops psel at the first pclk
+  // edge that samples presetn low, and from there the bus carries a write to another slave
+  // with the address of entry other.
+  task automatic cut_policy_access(bit write, int index, logic [27:0] value, int other,
+                                   logic [27:0] other_value, real fall_ns, bit in_access);
+    while (apb_busy) begin
+      @(posedge pclk);
+    end
+    apb_busy = 1;
+    cut_write = write;
+    cut_index = index;
+    cut_value = value;
+    cut_other = other;
+    cut_other_value = other_value;
+    cut_fall_ns = fall_ns;
+    cut_in_access = in_access;
+    cut_request = 1;
+    wait (!cut_request);
+    apb_busy = 0;
+  endtask
+
+  // Driven from an always block, as the APB master is
+  always begin
+    wait (model != null && cut_request);
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= cut_write;
+    apb_paddr <= 12'(12'h400 + 4 * cut_index);
+    apb_pwdata <= {4'd0, cut_value};
+    if (cut_write) begin
+      void'(model.policy_begin(cut_index, cut_value, cycle));
+    end
+    if (cut_in_access) begin
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+    end
+    #(cut_fall_ns);
+    presetn = 1'b0;
+
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= 12'(12'h400 + 4 * cut_other);
+    apb_pwdata <= {4'd0, cut_other_value};
+    #(3 * PCLK_PERIOD + cut_fall_ns);
+    presetn = 1'b1;
+    if (cut_write) begin
+      model.policy_end(cut_index, cycle, 2);
+    end
+
+    // Idle bus until the port answers again
+    repeat (6) @(posedge pclk);
+    cut_request = 0;
+  end
+
+  task automatic test_policy_cut();
+    logic [27:0] entries[64];
+    bit used[logic [27:0]];
+    logic [31:0] data;
+    logic [27:0] value;
+    logic [27:0] other_value;
+    bit write;
+    int index;
+    int other;
+    real fall_ns;
+    bit in_access;
+    string access_name;
+    string phase_name;
+    // Read or write, entry, entry on the bus after the cut, fall time, cut in the access phase
+    bit plan_write[10] = '{0, 0, 1, 1, 0, 1, 0, 1, 0, 1};
+    int plan_index[10] = '{31, 31, 12, 57, 5, 40, 63, 0, 31, 48};
+    int plan_other[10] = '{48, 48, 48, 31, 40, 5, 0, 63, 48, 31};
+    real plan_fall[10] = '{1.5, 1.5, 1.5, 1.5, 0.5, 4.0, 7.0, 9.5, 1.5, 1.5};
+    bit plan_access[10] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    start_run(0);
+
+    // Distinct values in every entry and on the bus
+    used[28'hbadf00d] = 1;
+    for (int i = 0; i < 64; i++) begin
+      value = (i == 48) ? 28'h13f4bb6 : 28'($urandom);
+      while (used.exists(value)) begin
+        value = 28'($urandom);
+      end
+      used[value] = 1;
+      entries[i] = value;
+      policy_write(i, value);
+    end
+    src_policies = 64;
+
+    for (int k = 0; k < 10; k++) begin
+      write = plan_write[k];
+      index = plan_index[k];
+      other = plan_other[k];
+      fall_ns = plan_fall[k];
+      in_access = plan_access[k];
+      value = 28'($urandom);
+      while (used.exists(value)) begin
+        value = 28'($urandom);
+      end
+      used[value] = 1;
+      if (k < 2) begin
+        other_value = 28'hbadf00d;
+      end else begin
+        other_value = 28'($urandom);
+        while (used.exists(other_value)) begin
+          other_value = 28'($urandom);
+        end
+        used[other_value] = 1;
+      end
+      if (k % 2 == 1) begin
+        open_admission();
+      end
+
+      cut_policy_access(write, index, value, other, other_value, fall_ns, in_access);
+      access_name = write ? "write" : "read";
+      phase_name = in_access ? "access" : "setup";
+      $display("cycle %0d: policy %s of entry %0d cut by an APB reset %0.1f ns into its %s phase, ADMIT %0d",
+               cycle, access_name, index, fall_ns, phase_name, k % 2);
+      $display("bus then at entry %0d with %h", other, other_value);
+
+      // Reset values, then the entries on the bus as last written or, for the cut write, its
+      // new value
+      apb_read(12'(ADDR_CTRL), data);
+      apb_read(12'(ADDR_QUIET), data);
+      apb_read(12'(12'h400 + 4 * index), data);
+      if (write) begin
+        $display("entry %0d reads %h after the cut write of %h (was %h)", index, data[27:0], value, entries[index]);
+      end
+      apb_read(12'(12'h400 + 4 * other), data);
+      apb_read(12'h400, data);
+
+      // Settle the entry that the cut write may have changed
+      if (write) begin
+        policy_write(index, entries[index]);
+      end
+    end
+
+    // No other entry changed at any cut
+    for (int i = 0; i < 64; i++) begin
+      apb_read(12'(12'h400 + 4 * i), data);
+    end
+    check_counters();
+  endtask
+
+  // Quarantine of a core reset with an APB reset inside it, after which software sets
+  // ADMIT again, in some cases with QUIET written again with the same or another value. In
+  // the last two cases ADMIT is set only after the quarantine, which must stay closed.
+  task automatic test_quarantine_hold();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    int quiet;
+    int point;
+    int rewrite;
+    string what;
+    int case_quiet[14] = '{1833, 1833, 344, 344, 344, 344, 344, 900, 900, 900, 900, 344, 344, 344};
+    int case_point[14] = '{596, 596, 10, 0, 40, 200, 300, 0, 40, 850, 10, 100, 0, 10};
+    int case_rewrite[14] = '{1833, 0, 0, 344, 0, 344, 0, 0, 900, 0, 200, 1500, 0, 344};
+    start_run(0);
+    tm_buffer = 32;
+    write_policies(8);
+    open_admission();
+    wait_open(2000);
+
+    for (int k = 0; k < 14; k++) begin
+      quiet = case_quiet[k];
+      point = case_point[k];
+      rewrite = case_rewrite[k];
+      apb_write(12'(ADDR_QUIET), quiet);
+      if (!ctrl_shadow) begin
+        apb_write(12'(ADDR_CTRL), 32'd1);
+      end
+      wait_settings(50);
+
+      // desc_tvalid high from before the core reset to the end of the case
+      traffic(100, 2, 10, 40);
+      tick();
+      #0.3;
+      core_reset(64);
+      tick();
+      while (cycle < rise_cycle + point) begin
+        tick();
+      end
+      #0.3;
+      apb_reset();
+      apb_access(0, 12'(ADDR_CTRL), 32'd0, 1, data, error, cut);
+      if (rewrite > 0) begin
+        apb_write(12'(ADDR_QUIET), rewrite);
+      end
+      if (k >= 12) begin
+        while (cycle < rise_cycle + quiet + quarantine_slack + 100) begin
+          tick();
+        end
+      end
+      apb_write(12'(ADDR_CTRL), 32'd1);
+      what = (rewrite > 0) ? $sformatf("QUIET %0d written again", rewrite) : "QUIET left at its reset value";
+      what = $sformatf("APB reset %0d cycles after the rise, %s, ADMIT written from cycle %0d to %0d", point, what,
+                       apb_last_start - rise_cycle, apb_last_end - rise_cycle);
+      check_opening(quiet, apb_last_start, apb_last_end,
+                    apb_rise_cycle + int'(16.0 * PCLK_PERIOD / clk_period), what);
+      wait_settings(50);
+      tick(100);
+      drain(2000);
+    end
+    check_counters();
+  endtask
+
+  // Settings written shortly before a core reset, so that their copy is in flight at the
+  // fall, and written again while STATUS shows the core in reset
+  task automatic test_reset_settings();
+    logic [31:0] data;
+    bit seen;
+    bit closed;
+    int distance;
+    real phase;
+    realtime fall_time;
+    int early_quiet;
+    string what;
+    start_run(0);
+    tm_buffer = 32;
+    write_policies(8);
+    apb_write(12'(ADDR_QUIET), 32'd150);
+    open_admission();
+    wait_open(2000);
+
+    for (int k = 0; k < 12; k++) begin
+      closed = (k % 2 == 1);
+      distance = k / 2;
+      phase = 0.4 + 1.55 * real'(k % 6);
+      if (!ctrl_shadow) begin
+        apb_write(12'(ADDR_CTRL), 32'd1);
+      end
+      wait_settings(50);
+      traffic(100, 2, 5, 15);
+
+      early_quiet = closed ? 253 : 22;
+      apb_write(12'(ADDR_QUIET), early_quiet);
+      #(distance * PCLK_PERIOD + phase);
+      rst_n = 1'b0;
+      fall_time = $realtime;
+      wait_status(0, 1, 12, seen);
+      if (!seen) begin
+        fail("STATUS[0] never read 1 during a core reset");
+      end
+      apb_write(12'(ADDR_QUIET), closed ? 32'd53 : 32'd803);
+      if (closed) begin
+        apb_write(12'(ADDR_CTRL), 32'd0);
+      end
+
+      // The core cannot hold a value written while it is in reset
+      repeat (2) @(posedge pclk);
+      apb_read(12'(ADDR_STATUS), data);
+      if (data[1:0] != 2'b11) begin
+        fail($sformatf("STATUS reads %h in a core reset after a settings write, expected bits 1:0 at 11", data));
+      end
+      @(posedge pclk);
+      #1.3;
+      if ($realtime < fall_time + 64 * clk_period) begin
+        #(fall_time + 64 * clk_period - $realtime);
+      end
+      rst_n = 1'b1;
+      tick();
+
+      what = $sformatf("QUIET %0d written %0.2f ns before the fall", early_quiet, distance * PCLK_PERIOD + phase);
+      if (closed) begin
+        while (cycle < rise_cycle + 53 + quarantine_slack + 200) begin
+          tick();
+        end
+        apb_write(12'(ADDR_CTRL), 32'd1);
+        check_opening(53, apb_last_start, apb_last_end, rise_cycle,
+                      $sformatf("%s, ADMIT written from cycle %0d to %0d", what, apb_last_start - rise_cycle,
+                                apb_last_end - rise_cycle));
+      end else begin
+        check_opening(803, -1, -1, -1, what);
+      end
+      wait_settings(50);
+      tick(100);
+      drain(2000);
+    end
+    check_counters();
+  endtask
+
   task automatic test_random();
     start_run(0);
     tm_buffer = random_range(8, 64);
@@ -2994,6 +3331,7 @@ module bvjr_tb;
     quiet_shadow = 16'h0280;
     apb_busy = 0;
     apb_request = 0;
+    cut_request = 0;
     apb_rise_time = 0.0;
     core_fall_time = 0.0;
     status_reset_falls = -1;
@@ -3027,7 +3365,7 @@ module bvjr_tb;
     end
     counter_lag = int'(6.0 * PCLK_PERIOD / clk_period) + 8;
     apb_settle = int'(8.0 * PCLK_PERIOD / clk_period) + 8;
-    quarantine_slack = int'(12.0 * PCLK_PERIOD / clk_period) + 24;
+    quarantine_slack = int'(12.0 * PCLK_PERIOD / clk_period) + 1;
     model = new((inject == "occupancy") ? NSLOTS - 1 : NSLOTS, rev_a1);
     $display("test %s, seed %0d, revision %s, clk period %0.3f ns", test_name, seed, rev_a1 ? "A1" : "A0", clk_period);
 
@@ -3059,6 +3397,9 @@ module bvjr_tb;
         "apb_reset": test_apb_reset();
         "resets": test_resets();
         "random": test_random();
+        "policy_cut": test_policy_cut();
+        "quarantine_hold": test_quarantine_hold();
+        "reset_settings": test_reset_settings();
         default: fail($sformatf("unknown test %s", tests[t]));
       endcase
     end
