@@ -43,7 +43,7 @@ mutants-ci: mutants
 
 # The project's own checks on the placed database (the skew check waits for a clock tree)
 checks-ci: bvjr-place
-	$(MAKE) check-spares check-vt check-ir-model check-xprop check-scan
+	$(MAKE) check-spares check-vt check-timed check-ir-model check-xprop check-scan
 
 # Every bad input under tests/cases must be refused by its check (about 15 minutes)
 check-cases: bvjr-check-cases check-cases-own unit-bad-cases

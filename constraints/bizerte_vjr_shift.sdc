@@ -11,7 +11,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan enable is high while shifting
-set_case_analysis 1 [get_ports scan_en]
+# It is held at the scan flops' SE pins and not at the port. A clock gate whose SE is held
+# high passes no rising edge in the timer, which would leave every register behind it untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -37,6 +39,9 @@ set_input_delay {*}$core -max 3000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 3000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+# scan_en reaches the clock gates' SE pins, and changes only between shift and capture
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 3000 [get_ports scan_in[7]]
 set_input_delay {*}$apb -min 0 [get_ports scan_in[7]]
 set_output_delay {*}$apb -max 3000 [get_ports scan_out[7]]

@@ -154,6 +154,8 @@ puts $report [format "%-6s %-6s %9s  %s" mode corner slew_ps pin]
 # them all. The clock period check below makes sure that it did.
 foreach {mode sdc} $modes {
   if {$mode ne "func"} {
+    # The func SDC's case analysis on scan_en would outlive read_sdc
+    unset_case_analysis [get_ports scan_en]
     read_sdc $sdc
     if {[info exists spef_corners]} {
       foreach entry $::env(CHECK_SPEF) {

@@ -15,15 +15,18 @@ CHECK_OPENROAD := FLOW_THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHE
 # CHECK_SPEF gives the extracted parasitics per corner ("ss=FILE tt=FILE ff=FILE") to the skew
 # and clock slew checks, which otherwise estimate them from the placement.
 
-.PHONY: checks check-spares check-vt check-skew check-clock-slew check-ir-model check-scan check-xprop check-cases-own ir-feeds
+.PHONY: checks check-spares check-vt check-timed check-skew check-clock-slew check-ir-model check-scan check-xprop check-cases-own ir-feeds
 
-checks: check-spares check-vt check-skew check-clock-slew check-ir-model check-scan check-xprop
+checks: check-spares check-vt check-timed check-skew check-clock-slew check-ir-model check-scan check-xprop
 
 check-spares:
 	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
 check-vt:
 	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_vt.tcl
+
+check-timed:
+	CHECK_ODB=$(CHECK_ODB) CHECK_WORK=$(CHECK_WORK)/timed $(CHECK_OPENROAD) scripts/check_timed.tcl
 
 check-skew:
 	CHECK_ODB=$(CHECK_ODB) CHECK_WORK=$(CHECK_WORK)/skew $(if $(CHECK_SPEF),CHECK_SPEF="$(CHECK_SPEF)") \

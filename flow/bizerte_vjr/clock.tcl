@@ -612,8 +612,8 @@ set func_hold_buffers [rsz::hold_buffer_count]
 
 # Hold in the shift mode
 # The shift SDC sets every constraint that the func SDC sets, so reading it over them switches
-# the session to shift. scan_en is then freed: held at 1, it keeps the clock gates' SE high,
-# and OpenSTA passes no rising edge through them, which would leave their registers untimed.
+# the session to shift, but for the func SDC's case analysis on scan_en, which it leaves
+# standing. That is taken off, since the shift SDC holds the scan flops' SE pins instead.
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

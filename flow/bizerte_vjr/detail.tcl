@@ -75,11 +75,13 @@ repair_timing -setup -repair_tns 100 -max_utilization [expr {$max_repair_utiliza
 global_connect
 
 # Scan enable tree
-# Both modes hold scan_en by case analysis, which leaves its net without slews, so
-# repair_design passes it over. We read the shift constraints, free the port for this session
-# and repair that one net to a fanout limit of our own. A limit in the SDC would bind every net.
+# The func SDC holds scan_en and the shift SDC the scan flops' SE pins by case analysis, which
+# leaves the net without slews, so repair_design passes it over. We read the shift
+# constraints over the func ones, take both holds off for this session and repair that one
+# net to a fanout limit of our own. A limit in the SDC would bind every net.
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 set_max_fanout $scan_enable_fanout [current_design]
 estimate_parasitics -placement
 # insert_buffer appends a number to the buffer's name, so it is found from the port.

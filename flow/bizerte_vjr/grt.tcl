@@ -72,8 +72,8 @@ foreach round {1 2} {
 }
 
 # Hold in the shift mode
-# As at the clock tree, the shift SDC is read over the func one and scan_en is freed, so the
-# gated registers are timed. The func constraints are then read again.
+# As at the clock tree, the shift SDC is read over the func one and the func SDC's case
+# analysis on scan_en is taken off. The func constraints are then read again.
 read_sdc $shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
