@@ -5,7 +5,10 @@
 #                floorplan and scan check with its bad inputs, and the early sign-off of the
 #                placed database
 # make model     the Murphi models (needs the rumur package; outside CI)
-# make signoff   the whole sign-off run (hours)
+# make signoff   the whole sign-off run of both revisions (hours): A0's flow to GDS and A1's
+#                metal-only ECO on A0's final database, then for each the sign-off command and
+#                the project's own checks on its final database, A0's global-route gate and
+#                A1's gate count and GDS comparison
 
 SHELL := /bin/bash
 SIGNOFF_THREADS ?= 8
@@ -51,22 +54,57 @@ check-cases: bvjr-check-cases check-cases-own unit-bad-cases
 model:
 	bash model/run.sh
 
-# Sign-off of the final layout, then the project's own checks on it; both run whatever the
-# other gives, and the target fails if either does
+# Sign-off of both revisions' final layouts. A0: the sign-off command, the project's own checks
+# and the global-route gate. A1, built by eco/eco.mk on A0's final database: the sign-off
+# command on its configuration, the same checks on its final database and a1-checks. Each
+# part runs whatever the others give, and the target fails if any does; if A1 can't be built,
+# its parts are reported as failed.
 FINAL_ODB := $(BVJR)/9_final.odb
+A1_FINAL_ODB := $(BVJR_A1)/9_final.odb
+
+# A1's checks read its own database, parasitics, configuration and patched RTL; the scan chains
+# are A0's, since A1 changes no flop
+A1_CHECK_VARS = CHECK_ODB=$(A1_FINAL_ODB) CHECK_WORK=build/checks/final_a1 \
+  CHECK_SPEF="$(foreach corner,ss tt ff,$(corner)=$(BVJR_A1)/9_final.spef)" \
+  CHECK_CONFIG=signoff/bizerte_vjr_a1.toml CHECK_DESIGN=$(BVJR_A1)/design.json \
+  CHECK_CHAINS=$(BVJR_A0)/scan_chains.txt
+
+# A1's ECO route repeats exactly only at a fixed thread count, so this run pins the counts of
+# A1's run; ECO_THREADS=N and ECO_ROUTE_THREADS=N on the command line take their place.
+signoff: ECO_THREADS = 4
+signoff: ECO_ROUTE_THREADS = 8
+A1_THREAD_VARS = ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS)
 
 # A stage gate stops a trial; in this run each stage goes on and the gate's misses are
 # reported at the end, and fail the target.
+# The steps run one after another: sub-makes that check the same stamps must not run at once.
 signoff: export BVJR_GATES = report
 signoff: bvjr-final
-	status=0; \
-	signoff run $(CONFIG) --out build/signoff/bizerte_vjr -j $(SIGNOFF_THREADS) --record || status=1; \
+	failed=""; \
+	signoff run $(CONFIG) --out build/signoff/bizerte_vjr -j $(SIGNOFF_THREADS) --record || failed="$$failed a0-signoff"; \
 	$(MAKE) -k checks CHECK_ODB=$(FINAL_ODB) CHECK_WORK=build/checks/final \
-	  CHECK_SPEF="$(foreach corner,ss tt ff,$(corner)=$(BVJR)/9_final.spef)" || status=1; \
+	  CHECK_SPEF="$(foreach corner,ss tt ff,$(corner)=$(BVJR)/9_final.spef)" || failed="$$failed a0-checks"; \
 	if ! grep -qx PASS $(BVJR)/7_grt_gate.txt; then \
-	  echo "global-route gate:"; cat $(BVJR)/7_grt_gate.txt; status=1; \
+	  echo "global-route gate:"; cat $(BVJR)/7_grt_gate.txt; failed="$$failed a0-grt-gate"; \
 	fi; \
-	exit $$status
+	a1_built=no; \
+	if [ ! -f $(FINAL_ODB) ]; then \
+	  echo "FAIL a1-build: no A0 final database $(FINAL_ODB) to make A1 from"; \
+	elif $(MAKE) a1-rtl a1-spares a1-eco a1-gds $(A1_THREAD_VARS); then \
+	  a1_built=yes; \
+	else \
+	  echo "FAIL a1-build: A1's RTL, ECO or GDS could not be made"; \
+	fi; \
+	if [ $$a1_built = yes ]; then \
+	  $(MAKE) a1-signoff $(A1_THREAD_VARS) || failed="$$failed a1-signoff"; \
+	  $(MAKE) -k checks $(A1_CHECK_VARS) || failed="$$failed a1-own-checks"; \
+	  $(MAKE) -k a1-checks $(A1_THREAD_VARS) || failed="$$failed a1-checks"; \
+	else \
+	  for part in a1-signoff a1-own-checks a1-checks; do echo "FAIL $$part: not run, A1 was not built"; done; \
+	  failed="$$failed a1-build a1-signoff a1-own-checks a1-checks"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff: A0 and A1"
 
 clean:
 	rm -rf build/*

@@ -8,6 +8,8 @@ CHECK_ODB ?= $(BVJR)/5_place.odb
 CHECK_CHAINS ?= $(BVJR)/scan_chains.txt
 CHECK_CONFIG ?= signoff/bizerte_vjr.toml
 CHECK_FEEDS ?= signoff/bizerte_vjr.feeds.toml
+# Design description whose RTL the four-state reset simulation reads
+CHECK_DESIGN ?= design.json
 CHECK_WORK ?= build/checks
 CHECK_THREADS ?= 2
 CHECK_OPENROAD := FLOW_THREADS=$(CHECK_THREADS) openroad -no_init -threads $(CHECK_THREADS) -exit
@@ -43,7 +45,7 @@ check-scan:
 	scripts/scan_shift_sim.sh $(CHECK_ODB) $(CHECK_CHAINS) $(CHECK_WORK)/scan
 
 check-xprop:
-	scripts/xprop_sim.sh $(CHECK_WORK)/xprop
+	XPROP_DESIGN=$(CHECK_DESIGN) scripts/xprop_sim.sh $(CHECK_WORK)/xprop
 
 # Every bad input must be refused by its check
 check-cases-own:

@@ -178,13 +178,19 @@ database and routing picture of the GDS),
 `make a1-spares`, `make a1-eco`, `make a1-gds`, `make a1-checks` and `make a1-signoff`
 (revision A1), `make a0-views` and `make a1-views` (hand-off views), `make a0-handoff` and
 `make a1-handoff` (each revision's hand-off folder under `build/handoff/`, see the hand-off
-note in `doc/`), and `make signoff` (the whole sign-off run). Stages repeat exactly only at the same thread counts, so the A0 run is
-made with
+note in `doc/`), and `make signoff`, the whole sign-off run of both revisions: A0's flow to
+GDS and A1's ECO on A0's final database, then for each revision the sign-off command and the
+project's own checks on its final database (A1's with its own configuration and RTL, in
+`build/checks/final_a1`), A0's global-route gate and `make a1-checks`; it fails if any part
+does, and A1's parts fail if A1 can't be built. Stages repeat exactly only at the same thread
+counts, so the run is made with
 
     make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10
 
 as in run pass2, on one machine: the global-route stage gave other figures on another
-machine at the same thread counts (runs pass5 and r10). To end within a time budget, `ROUTE_END_ITER=N` caps detailed routing at
+machine at the same thread counts (runs pass5 and r10). In it A1's ECO runs at
+`ECO_THREADS=4 ECO_ROUTE_THREADS=8`, the target's defaults (the A1 targets alone default to 2
+and 4). To end within a time budget, `ROUTE_END_ITER=N` caps detailed routing at
 round N, and `BVJR_ECO_ROUTE_END_ITER=N` in the environment caps each ECO pass's routing,
 which otherwise stops by itself when no marker is left, on a stall of three rounds (with
 more than 5 markers) or at round 16. `BVJR_ARRANGEMENT` (stacked by default, or staggered), `BVJR_NEXT_SLOT_LIST`,
