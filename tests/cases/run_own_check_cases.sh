@@ -104,7 +104,7 @@ held='set_case_analysis 1 [get_ports scan_en]'
 sed "s/^set_case_analysis 1 \[get_pins .*SE\"\]$/$held/" constraints/bizerte_vjr_shift.sdc > "$work/shift_port_held.sdc"
 if grep -qxF "$held" "$work/shift_port_held.sdc"; then
   CHECK_ODB="$placed" CHECK_SHIFT_SDC="$work/shift_port_held.sdc" CHECK_WORK="$work/timed_port_held" $openroad scripts/check_timed.tcl > "$work/timed_port_held.log" 2>&1
-  expect timed_port_held '^FAIL timed-shift: [1-9][0-9]* of' $? "$work/timed_port_held.log"
+  expect timed_port_held '^FAIL timed-shift: shift: [1-9][0-9]* of' $? "$work/timed_port_held.log"
 else
   echo "FAIL timed_port_held: could not make the case, the shift SDC has no case analysis on the SE pins"
   failed=$((failed + 1))
