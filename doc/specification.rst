@@ -109,8 +109,9 @@ happens in two cases:
   slots with rows of their own in that bank are then all in flight, so this is seen only
   near the cover. The bench's ``test=cover`` draws engine latencies from ``NSLOTS`` - 116 to
   ``NSLOTS`` - 16 cycles, and a verdict that waits behind another at its engine's port is
-  taken later, so the latencies taken span ``NSLOTS`` - 116 to ``NSLOTS`` (204 to 320 cycles
-  with seed 1). It measures 100.0%, a descriptor admitted in every cycle of its window. With
+  taken later, so the latencies taken span ``NSLOTS`` - 116 to ``NSLOTS`` (the run prints
+  204 to 320 cycles with seed 1). It measures 100.0%, a descriptor admitted in every cycle of
+  its window. With
   latencies closer to the cover, where fewer than about five slots stay free, this case
   still costs some admission cycles. The bench has no run there.
 

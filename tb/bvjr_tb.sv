@@ -175,6 +175,10 @@ module bvjr_tb;
   int last_admit_cycle;
   int stall_cycles;
   int admit_at[int unsigned];
+  // Engine latency, from the dispatch take to the verdict take, over the pattern runs
+  int dispatch_at[4][int unsigned];
+  int engine_latency_min;
+  int engine_latency_max;
   int releases_seen;
   int release_at[int unsigned];
   logic [159:0] release_data[int unsigned];
@@ -415,6 +419,7 @@ module bvjr_tb;
     if (item == null) begin
       return;
     end
+    dispatch_at[e][item.id] = cycle;
     if (item.id >= auto_min_id && item.id != 0) begin
       if (item.slot[0]) begin
         odd_new++;
@@ -617,6 +622,14 @@ module bvjr_tb;
         for (int e = 0; e < 4; e++) begin
           if (vrd_valid[e] && vrd_ready[e] && verdict_queue[e].size() > 0) begin
             head = verdict_queue[e].pop_front();
+            if (head.kind == 2'(KIND_NORMAL) && period > 0 && dispatch_at[e].exists(head.id)) begin
+              if (cycle - dispatch_at[e][head.id] < engine_latency_min) begin
+                engine_latency_min = cycle - dispatch_at[e][head.id];
+              end
+              if (cycle - dispatch_at[e][head.id] > engine_latency_max) begin
+                engine_latency_max = cycle - dispatch_at[e][head.id];
+              end
+            end
             accepted = model.verdict(cycle, e, vrd_data[e]);
             if (int'(head.epoch) != core_epoch) begin
               stale_sent++;
@@ -2447,6 +2460,8 @@ module bvjr_tb;
     wait_open(2000);
     traffic(100, 0, NSLOTS - 112, NSLOTS - 12);
     set_pattern(320, NSLOTS - 112, NSLOTS - 12);
+    engine_latency_min = 1 << 30;
+    engine_latency_max = -1;
     while (model.admitted == 0) begin
       tick();
     end
@@ -2454,6 +2469,8 @@ module bvjr_tb;
     tick(3 * NSLOTS + 13 * 320);
     figure = window_figure(first, first + 13 * 320);
     $display("FIGURE cover_throughput_pct %0.1f", figure);
+    $display("engine latencies taken: %0d to %0d cycles from the dispatch take to the verdict take",
+             engine_latency_min, engine_latency_max);
     period = 0;
     drain(3000);
     check_counters();
