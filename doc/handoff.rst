@@ -37,6 +37,13 @@ file and a ``SOURCE`` file that names the commit. Each holds:
 State of the hand-off
 ---------------------
 
+The folders below are those of the RTL and flow of commit 0a0d024. The RTL changed at
+commit a21ac83 (the settings and policy crossings under resets), and the shift SDC at
+commit bf95c6e, since the old one left the registers behind clock gates untimed in the
+shift views. They are not a hand-off of the present RTL. Run rel12a, ``make signoff`` from
+a clean checkout of commit 16038b8, will give the folders that replace them; it has not
+finished.
+
 A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared
 (run record ``runs/a0_rel11.rst``; ``make signoff`` in a clean clone of commit b5436e4,
 moved by content stamps to commit 0a0d024 before its ECO passes, last ECO stage and final
@@ -68,9 +75,7 @@ and 263 vias, with no cell changed or moved. Its folder was written with ``make 
 Open for A1: the hold margin, as for A0.
 
 Both revisions' databases were made by the flow of commit 0a0d024. Commit ac38030 then
-changed how the flow reads its SPEF (hold at FF timed with FF pin capacitances), and the run
-of that flow from a clean checkout, run rel11d, has not finished; its hand-off will replace
-these folders if it passes. Release 1.0 (commit 48d9509, run pass5f) stays buildable at its
+changed how the flow reads its SPEF (hold at FF timed with FF pin capacitances). Release 1.0 (commit 48d9509, run pass5f) stays buildable at its
 commit. The large files (GDS, DEF,
 SPEF, netlists, timing models) are rebuilt by the make targets above and are not in the
 repository; ``runs/handoff/a0`` and ``runs/handoff/a1`` hold each folder's

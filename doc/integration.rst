@@ -108,7 +108,8 @@ worse than in the block alone, so the chip should expect to mend a few hold path
 this block in flat timing, or to time it with its own views.
 
 The ``func`` mode holds ``scan_en`` low. In the ``shift`` mode ``scan_en`` is high and
-both clocks run at 10 ns. There are 8 scan chains, 7 on ``clk`` (``scan_in[6:0]`` to
+both clocks run at 10 ns. The shift SDC holds it at the scan flops' SE pins, and it reaches
+the clock gates' test enables as data, so it has a budget there. There are 8 scan chains, 7 on ``clk`` (``scan_in[6:0]`` to
 ``scan_out[6:0]``) and one on ``pclk`` (``scan_in[7]`` to ``scan_out[7]``). The flops
 have only a QN output, so each chain inverts.
 
@@ -146,6 +147,9 @@ on each output.
      - 3 ns
    * - ``scan_in[7]``, ``scan_out[7]``, on ``pclk``
      - 5 ns
+     - 3 ns
+   * - ``scan_en`` (in)
+     - held low
      - 3 ns
 
 ``rst_n`` and ``presetn`` are asynchronous. Inside the block each one reaches its
@@ -193,7 +197,9 @@ Software
 --------
 
 Write every policy entry that descriptors will name before traffic starts, because the
-policy table has no reset value. Read each 48-bit counter low word first. Policy accesses
+policy table has no reset value. The quarantine after a core reset takes the ``QUIET`` held
+when that reset ends, so a new value written during the reset applies to it, and one
+written later applies from the next core reset. Read each 48-bit counter low word first. Policy accesses
 during a core reset end with ``apb_pslverr``.
 
 Revisions

@@ -330,7 +330,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel11.rst``
    * - rel11d
      - 320
-     - clean clone of ac38030 (``make signoff``, lock folder beside it), the deciding run of the flow that reads each SPEF for each corner; placement, clock tree and global route equal rel11b's byte for byte; in detailed routing at the session's stop, resumes from the saved global route
+     - clean clone of ac38030 (``make signoff``, lock folder beside it), the deciding run of the flow that reads each SPEF for each corner; placement, clock tree and global route equal rel11b's byte for byte; in detailed routing at the session's stop; not resumed, since commit a21ac83 changed the RTL
      - +20.1 (global route)
      - 
      - 0.0 (global route)
@@ -339,6 +339,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 
      - not recorded
      - ``a0_rel11.rst``
+   * - rel12a
+     - 320
+     - clean clone of 16038b8 (``make signoff``, lock folder beside it), the deciding run of the RTL mended at a21ac83 and of the shift SDC of bf95c6e, A1 included; 5_place.odb equals trial t1's byte for byte; in progress
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``a0_rel12.rst``
    * - s2
      - 320
      - trial: ECO pass 2 with the corrected hold search on rel11a's pass 1 database; stopped on its third route attempt after two mid-route DRT-1231 stops
@@ -361,6 +372,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 75 hold chains in pass 3
      - not recorded
      - ``a0_rel11.rst``
+   * - t1
+     - 320
+     - trial: ``make bvjr-grt`` from the working tree of a21ac83 and bf95c6e; the first placement stopped on the scan-enable tree (fanout 80 of 24), mended by taking the func SDC's case on ``scan_en`` off in that session; global-route gate passed
+     - +21.2 (global route)
+     - 0.0
+     - +0.1 (global route, func; +0.1 in shift)
+     - 0 at 0.25
+     - not reached
+     - 59,605 after synthesis
+     - 53% (placement)
+     - ``a0_rel12.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose

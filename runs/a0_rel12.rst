@@ -1,0 +1,123 @@
+Run rel12a: crossings under resets, shift-mode constraints and A1 in make signoff
+================================================================================
+
+Five faults were mended between commits a21ac83 and 16038b8, and run rel12a is the
+deciding run of the mended design: ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8
+DETAIL_ROUTE_THREADS=10`` in a clean clone of commit 16038b8, with build/ linked to an empty
+folder and the lock folder beside the clone. Trial t1 ran the same stage inputs ahead of it
+from a working tree, to see the new constraints through placement and the clock tree.
+
+Causes and fixes
+----------------
+
+Policy access cut by an APB reset. ``bvjr_apb`` loaded ``pol_write``, ``pol_addr`` and
+``pol_wdata`` in ``POL_WAIT``, one cycle after the transfer was taken, whatever ``psel``
+was then, and went on to raise ``pol_req``. With ``presetn`` falling in the setup phase of
+a read of POLICY[31] while the bus then carried another slave's write of 0x0BADF00D to
+0x4C0, the core wrote that data into entry 48. The fields are now taken in the transfer's
+first cycle, an access whose ``psel`` falls before its request is raised is dropped, an
+answer is given only to a transfer still selected, and no transfer starts while a dropped
+one finishes its handshake.
+
+APB reset during a quarantine. The APB reset queued a copy of the reset values, and
+``bvjr_stats`` compared the elapsed count with the latest copy, so ``QUIET`` 0x280 replaced
+the length of the quarantine in progress. The core now takes the length from the first
+copy after the core reset, and later copies change only ``ADMIT``. The settings handshake
+of ``bvjr_apb`` now runs through the APB reset, so that an APB reset right after the core
+reset cannot cut the first copy and send the reset values in its place.
+
+Settings copy at a core reset. A copy in flight when ``rst_n`` fell stayed in
+``SET_REQUEST``, and the receiver took it as it left reset, with the old values; the values
+written during the reset followed only after that handshake. The settings state machine is
+now reset while the APB side sees the core in reset, and the copy pending at the reset's
+end carries the values held then.
+
+Shift-mode constraints. The shift SDC held ``scan_en`` at 1 on the port, which holds SE of
+every ``ICGx1_ASAP7_75t_R`` high, and OpenSTA then passes no rising edge through the gates.
+At sign-off and in the shift views the 7,040 registers behind the 234 clock gates had no
+setup or hold check in shift, and ``check_setup`` did not report them. The SDC now holds
+SE of the scan flops and gives ``scan_en`` the scan inputs' budget. ``read_sdc`` leaves the
+func SDC's case analysis on the port standing, so the flow's shift sessions take it off,
+as they did before.
+
+``make signoff`` built and checked A0 only. It now builds A1 and runs the sign-off command
+and the project's checks on A1's final database as well.
+
+Bench
+-----
+
+Three runs were added (``tb/README.rst``) and joined to existing entries of
+``design.json``. On the RTL before commit a21ac83 each failed with seed 1::
+
+    reset_settings:  ERROR cycle 1279: desc_tready rose 33 cycles after rst_n, expected 803 to 935
+    quarantine_hold: ERROR cycle 1907: desc_tready rose 759 cycles after rst_n, expected 1833 to 1965
+    policy_cut:      ERROR cycle 6240: policy entry 48 reads badf00d, last written 13f4bb6
+
+These lines come from the runs with the bench's earlier quarantine slack of 12 ``pclk``
+cycles plus 24; the committed bound is the interface's, 12 ``pclk`` cycles, which is
+tighter. On the mended RTL every run of ``design.json`` passed, by hand with Verilator and
+with ``signoff run --only lock,design,bench,coverage`` (bench 16 of 16 items, coverage 3 of
+3).
+
+Trial t1
+--------
+
+Trial t1 ran ``make bvjr-grt`` from the working tree that became commits a21ac83 and
+bf95c6e. Synthesis gave 59,605 cells (59,585 in run rel11b).
+
+Its first placement stopped in the scan-enable tree::
+
+    scan_en tree: 189 buffers, 30 levels, 11203 sinks, fanout at most 80 (limit 24), worst slew 170.0 ps at ss and 168.9 ps at ff
+    Error: detail.tcl, 100 scan_en tree has a fanout of 80, above 24
+
+The first attempt took the port's input delay off for that session, on the guess that the
+repair buffered for timing, and gave the same tree. The cause was that ``read_sdc`` of the
+shift SDC does not undo the func SDC's ``set_case_analysis 0`` on ``scan_en``, which the
+old shift SDC had overridden with its own case on the port. The whole net stayed constant,
+and the repair passed it over. With the port's case taken off as well as the SE pins',
+the tree came out as before::
+
+    scan_en tree: 576 buffers, 10 levels, 11203 sinks, fanout at most 24 (limit 24), worst slew 225.9 ps at ss and 131.7 ps at ff
+
+The same hold explained why the flow's shift sessions keep their ``unset_case_analysis``
+of the port, and why ``scripts/check_clock_slew.tcl`` and ``scripts/check_timed.tcl`` take
+it off before they read the shift SDC.
+
+On t1's placed database, ``make check-timed`` passed::
+
+    PASS timed-func: func: 0 of 11219 flops (250 spares left out) without a timed path at D (D for plain flops), 0 of them among the 7040 behind 234 clock gates
+    PASS timed-shift: shift: 0 of 11219 flops (250 spares left out) without a timed path at SI (D for plain flops), 0 of them among the 7040 behind 234 clock gates
+
+and with the old shift SDC, the port held at 1, it failed::
+
+    FAIL timed-shift: shift: 7543 of 11219 flops (250 spares left out) without a timed path at SI (D for plain flops), 7040 of them among the 7040 behind 234 clock gates
+
+Its first version demanded a hold path at every flop. It failed func on 94 synchroniser
+first stages, whose hold the crossing exceptions cut, and both modes on the 250 spare
+flops, whose inputs are tied. The first stages are now held to a setup path alone, and the
+spares are left out. ``signoff run --early`` on t1's placed database passed sdc (21 of 21),
+constrained (19 of 19) and exceptions (3 of 3), with 48,962 timed endpoints against 48,846
+in run rel11b's sign-off.
+
+Its clock tree put in 4,628 hold buffers in func and none in shift, whose hold after the
+func repair read +5.0 ps at FF with the new shift SDC (``6_cts_shift_pre_repair.rpt``). The
+port registers lay within 19.4 ps of the mean at SS and 17.2 ps at FF on the placement
+estimate (``6_cts_port_skew.rpt``), and within 32.8 ps at SS (``mal_disp_data[9]``) and
+27.4 ps at FF on the global-route estimate (``7_grt_port_skew.rpt``), over the 30 ps aim
+there; the final figure is the project's skew check on the extracted final database. The
+global-route stage passed its gate::
+
+    repair setup margin 20.0 ps (BVJR_GRT_SETUP_MARGIN), setup 21.2 ps at SS, hold 0.1 ps at FF
+    A1 a1_credit on spare groups 247 246: A0 setup 526.3 ps at SS, hold 88.5 ps at FF; A1 estimate setup 535.4 ps, hold 93.8 ps
+    A1 a1_dlp on spare groups 248: A0 setup 325.5 ps at SS, hold 41.6 ps at FF; A1 estimate setup 277.3 ps, hold 52.8 ps
+    PASS
+
+with no overflow at 0.25, after repair rounds at -20.6 / -18.2 ps and +21.2 / -0.1 ps, and
+0.1 ps of hold in shift after the last hold round. Stage times: synthesis 67 s, placement
+705 s and 156 s, clock tree 1,302 s, global route 1,538 s. t1 stopped there, so that run
+rel12a has the machine.
+
+Run rel12a
+----------
+
+Started at 01:27 on 2026-12-28. Not finished.

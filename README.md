@@ -10,32 +10,25 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 
 ![cells by unit, macros outlined and named, of run rel11b at commit 0a0d024: SIGNOFF PASS](runs/layout_rel11b_final_cells.png)
 
-Revision A0 is signed off on the flow of commit 0a0d024: run rel11b gives SIGNOFF PASS for
-`bizerte_vjr` (28 checks passed with the lock compared, none open; `runs/a0_rel11.rst`), and
-`make signoff` exits with status 0, since the project's own checks and the global-route gate
-pass as well. The run is `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
-DETAIL_ROUTE_THREADS=10` in a clean clone of commit b5436e4 with the lock folder beside it,
-moved by content stamps to later commits whose changes reach only the ECO passes and the
-stages after them, last to commit 0a0d024; every stage ran on inputs equal to that commit's.
-Revision A1, made by `eco/a1_eco.tcl` on that final database in the same folder at the same
-commit (`make a1-spares a1-eco a1-gds ECO_THREADS=4 ECO_ROUTE_THREADS=8`, then `make -k
-a1-checks a1-spare-map a1-signoff`), gives SIGNOFF PASS for `bizerte_vjr_a1` (29 checks
-passed, frozen, equivalence and LVS among them): 4 spare gates in spare groups 246 to 248,
-19 nets rerouted with no marker left and no DRT-1231, and its GDS differs from A0's only on
-M2 to M6 and 263 vias, no cell changed or moved. The hand-off folders of both revisions were
-written with `make a0-handoff a1-handoff` in run rel11b's clone from a clean tree at commit
-d4bdfc1, which their `SOURCE` files name (manifests in `runs/handoff/`); every stage input
-there equals commit 0a0d024's. Commit ac38030 then changed how the flow reads its SPEF, so
-that hold at FF is timed with FF pin capacitances (below); the figures here are from the flow
-before that change, and the deciding run of the flow at this commit, run rel11d, has not
-finished.
-The table gives run rel11b's sign-off figures on extracted parasitics at commit 0a0d024
-unless it names another source; the routing layers are in `runs/layout_rel11b_final_routing.png`.
+The RTL changed at commit a21ac83 (the settings and policy crossings under resets, below),
+and the shift-mode constraints at commit bf95c6e, so no layout of the present RTL is signed
+off yet. Its deciding run, run rel12a, is `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
+DETAIL_ROUTE_THREADS=10` in a clean clone of commit 16038b8 with the lock folder beside it;
+since that commit `make signoff` also builds revision A1 and signs it off with the project's
+checks on its database. It started at 01:27 on 2026-12-28 and has not finished
+(`runs/a0_rel12.rst`).
+
+The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
+commit 0a0d024, before those changes: SIGNOFF PASS for `bizerte_vjr` (28 checks with the
+lock compared) and for `bizerte_vjr_a1` (29 checks), `runs/a0_rel11.rst`. Its shift mode
+left the 7,040 registers behind clock gates untimed at sign-off (below). The figures are on
+extracted parasitics unless the table names another source; the routing layers are in
+`runs/layout_rel11b_final_routing.png`.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | core clock `clk` at SS, setup | 1.111 ns, 30 ps uncertainty, 5% OCV | +8.4 ps | met |
-| hold at FF | 8 ps uncertainty; the block keeps 6 ps for flat timing at the top | +5.3 ps (`u_vrd_mal.u_store1` `wdata_in[21]`, next +6.8 ps), func and shift | met; 6 ps margin missed by 0.7 ps (pending row hold_margin) |
+| hold at FF | 8 ps uncertainty; the block keeps 6 ps for flat timing at the top | +5.3 ps (`u_vrd_mal.u_store1` `wdata_in[21]`, next +6.8 ps), func and shift, the shift mode without the gated registers | met; 6 ps margin missed by 0.7 ps (pending row hold_margin) |
 | clock skew at port registers | within 5% of the period at sign-off, 30 ps aimed at | sign-off's check 20.2 ps; the project's check 23.4 ps at SS, 14.7 ps at FF | met |
 | clock slew | 60 ps (SDC), at every corner | 41.5 ps at sign-off; project's check 53.5 ps at SS, 46.0 ps at FF | met |
 | slew | 0.32 ns | no pin over at any corner | met |
@@ -59,48 +52,59 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Release 1.1 is in its deciding run. Run rel11b signed off both revisions on the flow of
-commit 0a0d024 (`runs/a0_rel11.rst`), and run rel11d runs the flow of commit ac38030 from a
-clean checkout. The release 1.1 flow changes release 1.0's at their causes
+Commits a21ac83 to 16038b8 mend five faults, each with a test or check that failed before:
+- A policy access cut by an APB reset in its setup phase took its fields from the bus a
+  cycle later, with `psel` low, and could write another slave's data into another entry.
+  The APB side now takes the fields in the transfer's first cycle and drops an access whose
+  `psel` falls before its request (bench run `policy_cut`).
+- An APB reset during a quarantine copied `QUIET`'s reset value to the core, which took it
+  as the new length. The core now takes the length from the first copy after a core reset,
+  and the settings handshake runs through the APB reset (bench run `quarantine_hold`).
+- A settings copy in flight when `rst_n` fell reached the core after the reset with the old
+  values. The APB side now drops it and launches none while the core is in reset (bench
+  run `reset_settings`).
+- The shift SDC held `scan_en` at the port, which holds every clock gate's SE high, and the
+  timer then passes no clock through the gates. It now holds the scan flops' SE pins, and
+  the new check `make check-timed` (in CI and in `make checks`) fails on a flop without a
+  timed path in either mode (case `timed_port_held`).
+- `make signoff` built and checked A0 only. It now builds A1 and runs the sign-off command
+  and the project's checks on A1's database too.
+
+Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
+(`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
 (`runs/a0_rel11_prep.rst`):
 - Clock stage: port registers more than 12 ps from the mean clock arrival move, by leaf, to a
   leaf buffer of their own fed from a nearby branch under the same clock gate that carries
   no macro clock buffer, two new leaves a branch. The skew is reported per port group and
-  corner at the tree, at global route, at the final stage and by the project's skew check
-  (run rel11b: 23.4 ps at SS and 14.7 ps at FF on the final database).
+  corner at the tree, at global route, at the final stage and by the project's skew check.
 - Every stage reads the SDC again once its parasitics stand, so that the port budgets count
   from the register at the mean, as sign-off reads them.
 - The dispatch ready ports' own nets are kept from repair, since a hold buffer there cost the
   dlp ready paths 62.6 ps (run r10). Hold is repaired to 5 ps at the tree and to zero at
   global route, with a last hold round in both modes, and to 8 ps by the ECO passes.
-- The global-route stage's repair rounds reroute only the nets that they change; the stage
-  passes the gate (run rel11b: setup +20.1 ps, hold 0.0 ps, no overflow).
+- The global-route stage's repair rounds reroute only the nets that they change.
 - One ECO library (`flow/lib/eco.tcl`, with `eco_hold_buffers.tcl`, `eco_off_access.py` and
-  `eco_vt.tcl`) and three ECO passes (`flow/bizerte_vjr/eco.tcl`) in place of release 1.0's
-  five ECO stages, then a last ECO stage (`flow/bizerte_vjr/eco_last.tcl`) that mends setup
-  misses left by the passes with Vt swaps only, which move no wire. The register files' M4
-  pin gaps are closed during every route. Before each ECO route, the nets whose wires end on
-  a pin away from its access points lose their wires, since such a wire stopped the router
-  with DRT-1231 (trial s2). Nets over 315 ps of slew are split with less setup room than the
-  300 ps target asks, and the slew step takes one round a target.
+  `eco_vt.tcl`) and three ECO passes (`flow/bizerte_vjr/eco.tcl`), then a last ECO stage
+  (`flow/bizerte_vjr/eco_last.tcl`) that mends setup misses left by the passes with Vt swaps
+  only, which move no wire. The register files' M4 pin gaps are closed during every route.
+  Before each ECO route, the nets whose wires end on a pin away from its access points lose
+  their wires, since such a wire stopped the router with DRT-1231 (trial s2). Nets over
+  315 ps of slew are split with less setup room than the 300 ps target asks, and the slew
+  step takes one round a target.
 - The GDS is written with zero time stamps. The layout pictures show cells by unit with
   named macros, and the routing layers.
-- Since commit ac38030, after run rel11b, every session that reads a SPEF reads it once for
-  each corner, so that hold at FF is timed with FF pin capacitances as sign-off times it.
+- Every session that reads a SPEF reads it once for each corner (commit ac38030, after run
+  rel11b), so that hold at FF is timed with FF pin capacitances as sign-off times it.
 
 Release 1.0 is commit 48d9509 and stays buildable at that commit; it signed off both
 revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the project's
 check, the global-route gate missed).
 
 Open:
-- The deciding run (`runs/a0_rel11.rst`, run rel11d): run rel11b is not one `make signoff`
-  from a clean checkout of the release commit, since its stages ran at the commits that
-  changed them. Run rel11c, that run for commit 4ce7e25, repeated rel11b's synthesis,
-  placement, clock tree and global route byte for byte and was stopped in detailed routing
-  when commit ac38030 changed the flow. Run rel11d, `make signoff FLOW_THREADS=8
-  ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of ac38030 with the lock folder
-  beside it, started at 16:59 on 2026-12-27; its sign-off, A1, views and hand-offs follow. It
-  has not finished.
+- The deciding run of the present RTL, run rel12a (above, `runs/a0_rel12.rst`): A0's layout,
+  sign-off and checks, then A1's, views and hand-off folders. Run rel11d, the earlier
+  deciding run at commit ac38030, was stopped by the end of its session in detailed routing;
+  its RTL is no longer the present one, and it is not resumed.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
   6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
   both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
@@ -108,7 +112,7 @@ Open:
   each corner, equal to sign-off). Since commit ac38030 every session reads the SPEF once for
   each corner; on copies of rel11b's databases this reads +5.3 ps as sign-off does, and ECO
   pass 3 then buffers 38 endpoints where it buffered 34. Whether that reaches 6 ps is for run
-  rel11d to show. The port budgets in a two-corner session also count from the register at
+  rel12a to show. The port budgets in a two-corner session also count from the register at
   the SS mean, which moves hold on port paths at FF; that is not changed.
 - The slew step steps a driver up before it splits its net. On the admission registers' long
   QN nets this took the far inverters to INVx13 and loaded the registers' own QN nets
@@ -130,13 +134,15 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit e2ced8b (the SPEF read for each corner) and on commit 4ce7e25
-(the last ECO stage, the mended IR cases and the hand-off manifests), each from a clean clone
-with an empty HOME in 15 minutes.
+CI (`.ci/run`) passed on commit 16038b8 (the mended RTL, its bench runs, `check-timed` and
+the A1 part of `make signoff`) from a clean clone with an empty HOME in 19 minutes, beside
+run rel12a's first stages. It passed on commits e2ced8b (the SPEF read for each corner) and
+4ce7e25 (the last ECO stage, the mended IR cases and the hand-off manifests) in 15 minutes.
 Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
 and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
 stages after it. The own-check cases (`make check-cases-own`, not in CI) were run on run
-rel11b's placed database at commit 4ce7e25: 22 of 22 bad inputs refused.
+rel11b's placed database at commit 4ce7e25: 22 of 22 bad inputs refused. The case added
+since, `timed_port_held`, was run alone on trial t1's placed database and refused.
 
 ## Layout of the repository
 
