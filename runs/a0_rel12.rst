@@ -117,6 +117,17 @@ with no overflow at 0.25, after repair rounds at -20.6 / -18.2 ps and +21.2 / -0
 705 s and 156 s, clock tree 1,302 s, global route 1,538 s. t1 stopped there, so that run
 rel12a has the machine.
 
+``make check-cases-own`` on t1's placed database, with the scripts of commit 488d880,
+refused 18 of its 23 bad inputs. The other 5, the A1 GDS cases, failed for want of a final
+GDS and DEF beside that database::
+
+    FAIL eco_same eco_moved_spare eco_swapped_master eco_master_m1 eco_top_device: no final GDS and DEF at build/bizerte_vjr/9_final.gds
+    18 cases refused as expected, 5 not
+
+With the muxes of spare groups 246 to 248 disconnected on a copy of t1's placed database,
+as A1 uses them, the spare check still passed (247 complete groups, farthest point
+13.89 um, share 2.42%), so A1's own spare check is not expected to fail on reach.
+
 Run rel12a
 ----------
 

@@ -141,8 +141,10 @@ run rel12a's first stages. It passed on commits e2ced8b (the SPEF read for each 
 Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
 and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
 stages after it. The own-check cases (`make check-cases-own`, not in CI) were run on run
-rel11b's placed database at commit 4ce7e25: 22 of 22 bad inputs refused. The case added
-since, `timed_port_held`, was run alone on trial t1's placed database and refused.
+rel11b's placed database at commit 4ce7e25: 22 of 22 bad inputs refused. On trial t1's placed database at
+commit 488d880 the script refused 18 of its 23 bad inputs, `timed_port_held` among them; the
+other 5 are the A1 GDS cases, which need a final GDS and DEF and reported that none was
+there.
 
 ## Layout of the repository
 
