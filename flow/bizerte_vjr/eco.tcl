@@ -162,7 +162,10 @@ file delete ${prefix}_unchanged
 set placed [placement_snapshot]
 set kept [keep_wires]
 puts "wires of [dict size $kept] nets kept"
-global_route -start_incremental
+# The repair's incremental global routes only estimate the changed nets for the detailed
+# route that follows, which judges every wire. Without -allow_congestion, pass 1's hold
+# repair stopped with GRT-0232 in run rel12a.
+global_route -start_incremental -allow_congestion
 
 # Setup
 # Setup repair swaps Vt, sizes, swaps pins and clones only. On a routed block the global

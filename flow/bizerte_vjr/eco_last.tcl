@@ -31,7 +31,7 @@ if {$setup < 0} {
   # takes their wires at its end, so the wires are kept and put back (a first try without
   # this left 63 nets open at sign-off)
   set kept [keep_wires]
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   set hold_buffers [get_cells {hold* eco_hold_*}]
   set_dont_touch $hold_buffers
   repair_timing -setup -sequence vt_swap -setup_margin $last_setup_margin \

@@ -331,7 +331,7 @@ proc reroute_changed_nets {kept congestion_report} {
     if {[dict exists $kept $name] && [lindex [dict get $kept $name] 1] eq [net_pins $net]} continue
     incr removed [destroy_wire $net]
   }
-  global_route -end_incremental -congestion_report_file $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
   set restored 0
   # A copy outside any net warns when destroyed (ODB-0062).
   suppress_message ODB 62
@@ -490,7 +490,7 @@ proc is_register_clock {iterm} {
 }
 
 # Leaf nets: clock nets driven by a buffer that drive register clock pins and nothing else,
-# as a dict from net name to the family of the driver's name with its numbers taken out
+# as a dict from net name to the net at the head of its tree
 proc clock_leaves {} {
   set leaves {}
   foreach net [[ord::get_db_block] getNets] {
@@ -501,13 +501,32 @@ proc clock_leaves {} {
     if {![llength $loads]} continue
     set all_registers 1
     foreach load $loads { if {![is_register_clock $load]} { set all_registers 0; break } }
-    if {$all_registers} { dict set leaves [$net getName] [regsub -all {[0-9]+} [[$driver getInst] getName] #] }
+    if {$all_registers} { dict set leaves [$net getName] [clock_root $net] }
   }
   return $leaves
 }
 
+# Net at the head of a clock net's tree: up through the tree's buffers and inverters to a
+# clock gate's output or a port. Leaves with the same head share one tree, and only they may
+# trade sinks; a family taken from the buffers' names put the leaves of the eight gates of
+# a dispatch FIFO in one.
+proc clock_root {net} {
+  while 1 {
+    set driver [net_cell_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} { return [$net getName] }
+    set net $input
+  }
+}
+
 # Clock sinks farther than reach from their leaf buffer, each with the nearest leaf of the
-# same family that is nearer, as {iterm from to distance new_distance}
+# same tree that is nearer, as {iterm from to distance new_distance}
 proc far_clock_sinks {reach} {
   set block [ord::get_db_block]
   set leaves [clock_leaves]
