@@ -40,8 +40,8 @@ State of the hand-off
 The folders below are those of the RTL and flow of commit 0a0d024. The RTL changed at
 commit a21ac83 (the settings and policy crossings under resets), and the shift SDC at
 commit bf95c6e, since the old one left the registers behind clock gates untimed in the
-shift views. They are not a hand-off of the present RTL. Run rel12a, ``make signoff`` from
-a clean checkout of commit 16038b8, will give the folders that replace them; it has not
+shift views. They are not a hand-off of the present RTL. Run rel12b, ``make signoff`` from
+a clean checkout of commit 44914c1, will give the folders that replace them; it has not
 finished.
 
 A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared

@@ -341,7 +341,29 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel11.rst``
    * - rel12a
      - 320
-     - clean clone of 16038b8 (``make signoff``, lock folder beside it), the deciding run of the RTL mended at a21ac83 and of the shift SDC of bf95c6e, A1 included; 5_place.odb equals trial t1's byte for byte; in progress
+     - clean clone of 16038b8 (``make signoff``, lock folder beside it), the deciding run of the RTL mended at a21ac83 and of the shift SDC of bf95c6e, A1 included; equal to trial t1's through global route; detailed route in 2 h 07 min; stopped in ECO pass 1 with GRT-0232, whose log showed clock sinks moved across clock gates (mended at 44914c1)
+     - +21.2 (global route), -34.2 (pass 1 start, flow's extraction)
+     - 
+     - +0.1 (global route), -6.1 (pass 1 start)
+     - 0 at 0.25
+     - 54,009 after round 1, 0 after round 17
+     - 
+     - 
+     - ``a0_rel12.rst``
+   * - t2
+     - 320
+     - trial: ECO pass 1 of commit 44914c1 on a copy of rel12a's routed database (the edit step, then the route and report steps)
+     - +2.8 (after the edits)
+     - 
+     - +2.4 (after the edits, func)
+     - 
+     - 
+     - 1,448 cells new or changed
+     - 
+     - ``a0_rel12.rst``
+   * - rel12b
+     - 320
+     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; in progress
      - 
      - 
      - 

@@ -131,4 +131,69 @@ as A1 uses them, the spare check still passed (247 complete groups, farthest poi
 Run rel12a
 ----------
 
-Started at 01:27 on 2026-12-28. Not finished.
+Started at 01:27 on 2026-12-28 in a clean clone of commit 16038b8. Its databases through
+global route equal trial t1's byte for byte (``5_place.odb``, ``6_cts.odb``,
+``7_grt.odb``, the gate and timing reports). Detailed routing took 2 h 07 min on this
+machine (54,009 markers after the first round, none at the end of round 17), against 64
+minutes in run pass5.
+
+ECO pass 1 stopped in its hold repair::
+
+    pass 1 start: setup -34.2 ps at SS, hold -6.1 ps (func) and -6.1 ps (shift) at FF, 60 nets over the slew targets, 26 far clock sinks, 0 markers
+    [INFO RSZ-0046] Found 1390 endpoints with hold violations.
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+Two faults of the ECO library showed in that log.
+
+- Clock sinks moved across clock gates. ``far_clock_sinks`` moves a register far from its
+  leaf buffer to a nearer leaf of the same tree, and ``clock_leaves`` named the tree by the
+  leaf buffer's name with its numbers taken out. The leaves of the eight clock gates of a
+  dispatch FIFO then fell in one family, and 24 registers of ``u_disp_ids`` would have moved
+  to another entry's gated clock, for example::
+
+      clock sink u_disp_ids.entry_data\[676\]$_DFF_P_: 35.0 um from the driver of clknet_3_1_0_u_disp_ids.g_entry\[7\].u_gate.gclk, now on clknet_3_7_0_u_disp_ids.g_entry\[6\].u_gate.gclk at 12.2 um
+
+  That changes the function: entry 7's data would load with entry 6's enable. The stage
+  stopped before any database was saved. The family is now the net at the head of the
+  leaf's tree, found up through the tree's buffers and inverters to a clock gate's output
+  or a port. The recorded moves of run pass5f were all on the ungated ``clk_regs`` tree;
+  run rel11b's five moves at its pass 1 were not listed in its record, and its sign-off
+  passed equivalence and gate-level simulation. On a copy of rel12a's routed database the
+  mended pass 1 moves 13 registers, each to a leaf of its own gate's tree, and finds no
+  nearer leaf of its tree for 13 more.
+- The incremental global route stopped on congestion. The ECO session's global router
+  reroutes the nets of moved and new cells to estimate them for the repair, and with 1,390
+  endpoints under the 8 ps target the estimate overflowed around the dispatch FIFOs (it
+  dropped the non-default rule of several of their gated clock nets first, GRT-0273). The
+  estimate is only a start for the detailed route, which judges every wire, so the ECO
+  passes and the last ECO stage now open and close the incremental route with
+  ``-allow_congestion``.
+
+rel12a's databases are kept in its build folder; the run is not resumed, since commit
+44914c1 changes ``flow/lib/eco.tcl``, an input of its global-route, route and ECO stages.
+
+Trial t2
+--------
+
+ECO pass 1 of commit 44914c1 on a copy of rel12a's ``8_route.odb``, its marker report and
+the pass's start extraction, in a scratch build folder (``BVJR_BUILD``), at 6 threads for
+the edit step and 10 for the rest. The edit step ended::
+
+    pass 1 start: setup -34.2 ps at SS, hold -6.1 ps (func) and -6.1 ps (shift) at FF, 60 nets over the slew targets, 13 far clock sinks, 0 markers
+    [INFO RSZ-0046] Found 1392 endpoints with hold violations.
+        final |       0 |       2 |            0 |    +0.6% |   2.434 |   0.000 | u_disp_dlp.entry_data[236]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    after the edits: setup 2.8 ps at SS, hold 2.4 ps at FF (func)
+    1448 cells new or changed, 0 nets in markers, 0 gaps at end-of-line markers, wires of 0 nets removed, 139 put back, 2833 nets to route
+
+Run rel11b's pass 1 reached its 8 ps target in func with the resizer (hold +8.0 ps after
+the edits), so here passes 2 and 3 must chain more endpoints. A copy with the clock-sink fix
+alone, without ``-allow_congestion``, was still in the hold repair's incremental global
+route after 35 minutes and was stopped.
+
+Run rel12b
+----------
+
+``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in a clean clone
+of commit 44914c1 with the lock folder beside it, started at 05:29 on 2026-12-28. Not
+finished.

@@ -12,11 +12,13 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 
 The RTL changed at commit a21ac83 (the settings and policy crossings under resets, below),
 and the shift-mode constraints at commit bf95c6e, so no layout of the present RTL is signed
-off yet. Its deciding run, run rel12a, is `make signoff FLOW_THREADS=8 ROUTE_THREADS=8
-DETAIL_ROUTE_THREADS=10` in a clean clone of commit 16038b8 with the lock folder beside it;
-since that commit `make signoff` also builds revision A1 and signs it off with the project's
-checks on its database. It started at 01:27 on 2026-12-28 and has not finished
-(`runs/a0_rel12.rst`).
+off yet. Since commit 16038b8 `make signoff` also builds revision A1 and signs it off with
+the project's checks on its database. Run rel12a, `make signoff FLOW_THREADS=8
+ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of commit 16038b8 with the lock
+folder beside it, stopped in its first ECO pass, where its log also showed the ECO library
+moving registers across clock gates; commit 44914c1 mends both (`runs/a0_rel12.rst`). The
+deciding run is now run rel12b, the same command in a clean clone of commit 44914c1, started
+at 05:29 on 2026-12-28. It has not finished.
 
 The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
 commit 0a0d024, before those changes: SIGNOFF PASS for `bizerte_vjr` (28 checks with the
@@ -52,7 +54,7 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Commits a21ac83 to 16038b8 mend five faults, each with a test or check that failed before:
+Commits a21ac83 to 44914c1 mend six faults, each shown by a test, a check or a run that failed before:
 - A policy access cut by an APB reset in its setup phase took its fields from the bus a
   cycle later, with `psel` low, and could write another slave's data into another entry.
   The APB side now takes the fields in the transfer's first cycle and drops an access whose
@@ -69,6 +71,10 @@ Commits a21ac83 to 16038b8 mend five faults, each with a test or check that fail
   timed path in either mode (case `timed_port_held`).
 - `make signoff` built and checked A0 only. It now builds A1 and runs the sign-off command
   and the project's checks on A1's database too.
+- The ECO passes moved a register far from its clock leaf to a nearer leaf of any clock
+  gate whose buffers had a like name, a change of function, and their incremental global
+  route stopped on congestion (GRT-0232). Both were seen in run rel12a and mended at commit
+  44914c1.
 
 Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
 (`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
@@ -101,10 +107,16 @@ revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the pr
 check, the global-route gate missed).
 
 Open:
-- The deciding run of the present RTL, run rel12a (above, `runs/a0_rel12.rst`): A0's layout,
-  sign-off and checks, then A1's, views and hand-off folders. Run rel11d, the earlier
-  deciding run at commit ac38030, was stopped by the end of its session in detailed routing;
-  its RTL is no longer the present one, and it is not resumed.
+- The deciding run of the present RTL, run rel12b (above, `runs/a0_rel12.rst`): A0's layout,
+  sign-off and checks, then A1's, views and hand-off folders. On this machine detailed
+  routing alone took 2 h 07 min in run rel12a, so the run outlasts a session and resumes
+  from its last saved stage at the same commit. Run rel11d, the earlier deciding run at
+  commit ac38030, stopped in detailed routing at the end of its session and is not resumed,
+  since its RTL is no longer the present one.
+- ECO pass 1's hold repair by the resizer now stops at +2.4 ps in func (RSZ-0064), where run
+  rel11b's reached its 8 ps target; passes 2 and 3 chain the endpoints left. Seen on a copy
+  of rel12a's routed database at commit 44914c1; its route had not ended when this was
+  written.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
   6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
   both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
@@ -112,7 +124,7 @@ Open:
   each corner, equal to sign-off). Since commit ac38030 every session reads the SPEF once for
   each corner; on copies of rel11b's databases this reads +5.3 ps as sign-off does, and ECO
   pass 3 then buffers 38 endpoints where it buffered 34. Whether that reaches 6 ps is for run
-  rel12a to show. The port budgets in a two-corner session also count from the register at
+  rel12b to show. The port budgets in a two-corner session also count from the register at
   the SS mean, which moves hold on port paths at FF; that is not changed.
 - The slew step steps a driver up before it splits its net. On the admission registers' long
   QN nets this took the far inverters to INVx13 and loaded the registers' own QN nets
