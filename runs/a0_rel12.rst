@@ -59,6 +59,14 @@ tighter. On the mended RTL every run of ``design.json`` passed, by hand with Ver
 with ``signoff run --only lock,design,bench,coverage`` (bench 16 of 16 items, coverage 3 of
 3).
 
+Not run for these changes: ``tb/credit_bad_copies.sh`` (about 35 minutes, outside CI),
+whose unchanged copy now also runs the three new entries, and gate-level simulation, which
+sign-off runs in the deciding run. ``duplicates --change --base 7d56ea2`` pairs the walk
+below the clock gates in ``scripts/check_timed.tcl`` with the clock tree walk of
+``flow/bizerte_vjr/clock.tcl``; the project's checks source no flow stage script, so the
+pair stands. Its other pairs are test set-up in the bench and port lists that match RTL
+modules by shape.
+
 Trial t1
 --------
 
