@@ -78,7 +78,7 @@ Commits a21ac83 to 44914c1 mend six faults, each shown by a test, a check or a r
 
 Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
 (`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
-(`runs/a0_rel11_prep.rst`):
+and the two ECO library mends above (`runs/a0_rel11_prep.rst`):
 - Clock stage: port registers more than 12 ps from the mean clock arrival move, by leaf, to a
   leaf buffer of their own fed from a nearby branch under the same clock gate that carries
   no macro clock buffer, two new leaves a branch. The skew is reported per port group and
