@@ -352,12 +352,12 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel12.rst``
    * - t2
      - 320
-     - trial: ECO pass 1 of commit 44914c1 on a copy of rel12a's routed database (the edit step, then the route and report steps)
-     - +2.8 (after the edits)
+     - trial: ECO pass 1 of commit 44914c1 on a copy of rel12a's routed database; route to no marker in 9 rounds
+     - +2.8 (after the edits), -22.0 (after the route, flow's extraction)
+     - -131.6 (after the route)
+     - +2.4 (after the edits, func), -21.9 (after the route: scan hops into u_vrd_dlp's port registers, clock 30.6 ps later)
      - 
-     - +2.4 (after the edits, func)
-     - 
-     - 
+     - 7,122 after round 1, 0 after round 9
      - 1,448 cells new or changed
      - 
      - ``a0_rel12.rst``

@@ -199,6 +199,23 @@ the edits), so here passes 2 and 3 must chain more endpoints. A copy with the cl
 alone, without ``-allow_congestion``, was still in the hold repair's incremental global
 route after 35 minutes and was stopped.
 
+Its route step routed 2,884 nets with 3,672 macro pin gaps closed and no marker left
+(markers after each round: 7,122, 3,857, 488, 191, 87, 21, 21, 0), and its report step
+read, on its own extraction::
+
+    ss setup worst slack -22.0 ps, total negative slack -131.6 ps
+    ff hold worst slack -21.9 ps, total negative slack -948.8 ps
+
+against -34.2 / -6.1 ps at the pass's start. The worst hold paths are scan hops into the
+data-loss verdict port registers (``u_vrd_dlp.pin_payload[28]``/SI). On the same path the
+clock arrival at the capture register rose from 323.9 to 354.5 ps at FF, all of it in two
+stages of the clock tree: ``clkbuf_5_19__f_clk_regs`` from 34.4 to 52.8 ps and the port
+leaf ``clkbuf_port_54`` under it from 36.9 to 50.6 ps. Pass 1 had moved the first of them
+11.1 um to the centre of its loads (``clock buffer clkbuf_5_19__f_clk_regs: 55.5 ps at SS at
+its loads``). Which of the move and the reroute of its nets costs the 30.6 ps was not read
+further in this session; the port leaves are the clock stage's own placement for the port
+skew target, and the buffer above them is a candidate to keep from the move.
+
 Run rel12b
 ----------
 

@@ -113,10 +113,13 @@ Open:
   from its last saved stage at the same commit. Run rel11d, the earlier deciding run at
   commit ac38030, stopped in detailed routing at the end of its session and is not resumed,
   since its RTL is no longer the present one.
-- ECO pass 1's hold repair by the resizer now stops at +2.4 ps in func (RSZ-0064), where run
-  rel11b's reached its 8 ps target; passes 2 and 3 chain the endpoints left. Seen on a copy
-  of rel12a's routed database at commit 44914c1; its route had not ended when this was
-  written.
+- ECO pass 1 on a copy of rel12a's routed database at commit 44914c1 (trial t2): the
+  resizer's hold repair stops at +2.4 ps in func (RSZ-0064), where run rel11b's reached its
+  8 ps target, and after the pass's route its extraction reads setup -22.0 ps and hold
+  -21.9 ps. The hold misses are scan hops into the data-loss verdict port registers, whose
+  clock came 30.6 ps later once pass 1 had moved the clock buffer above their port leaf by
+  11.1 um. Passes 2 and 3 would have to mend that; whether the buffer should be kept from
+  the move is the next thing to read (`runs/a0_rel12.rst`). Run rel12b runs the same flow.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
   6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
   both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
