@@ -212,9 +212,11 @@ clock arrival at the capture register rose from 323.9 to 354.5 ps at FF, all of 
 stages of the clock tree: ``clkbuf_5_19__f_clk_regs`` from 34.4 to 52.8 ps and the port
 leaf ``clkbuf_port_54`` under it from 36.9 to 50.6 ps. Pass 1 had moved the first of them
 11.1 um to the centre of its loads (``clock buffer clkbuf_5_19__f_clk_regs: 55.5 ps at SS at
-its loads``). Which of the move and the reroute of its nets costs the 30.6 ps was not read
-further in this session; the port leaves are the clock stage's own placement for the port
-skew target, and the buffer above them is a candidate to keep from the move.
+its loads``). On placement estimates (``estimate_parasitics -placement``, the late arrival over both
+corners), the move alone takes the clock at that register from 566.8 to 580.0 ps and at
+``clkbuf_port_54`` from 528.6 to 536.5 ps, so the move is a cause and the reroute adds the
+rest; that split was not read further. The port leaves are the clock stage's own placement
+for the port skew target, and the buffer above them is a candidate to keep from the move.
 
 Run rel12b
 ----------
