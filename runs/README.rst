@@ -363,7 +363,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel12.rst``
    * - rel12b
      - 320
-     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; in progress
+     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; global route equal to rel12a's byte for byte; in detailed routing at the session's end, resumes from the saved global route
      - 
      - 
      - 

@@ -218,9 +218,15 @@ corners), the move alone takes the clock at that register from 566.8 to 580.0 ps
 rest; that split was not read further. The port leaves are the clock stage's own placement
 for the port skew target, and the buffer above them is a candidate to keep from the move.
 
+The cells of rel12a's routed database (``8_route.odb``), by unit with the macros named, are
+in ``runs/layout_rel12a_route_cells.png``; it has no final database, so there is no routing
+picture. Report lines of t1, rel12a and t2 are in ``runs/reports/rel12.txt``.
+
 Run rel12b
 ----------
 
 ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in a clean clone
-of commit 44914c1 with the lock folder beside it, started at 05:29 on 2026-12-28. Not
-finished.
+of commit 44914c1 with the lock folder beside it, started at 05:29 on 2026-12-28. Its
+global route equals rel12a's byte for byte (``7_grt.odb``, the gate report). It was in
+detailed routing when this session ended; it resumes from its saved global route at the same
+commit, and its ECO pass 1 will meet trial t2's timing unless the flow changes first.

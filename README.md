@@ -18,7 +18,9 @@ ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of commit 16038b8 with
 folder beside it, stopped in its first ECO pass, where its log also showed the ECO library
 moving registers across clock gates; commit 44914c1 mends both (`runs/a0_rel12.rst`). The
 deciding run is now run rel12b, the same command in a clean clone of commit 44914c1, started
-at 05:29 on 2026-12-28. It has not finished.
+at 05:29 on 2026-12-28. Its global route equals rel12a's; it was in detailed routing at the
+end of the session and resumes from its saved global route. It has not finished. The cells
+of rel12a's routed database are in `runs/layout_rel12a_route_cells.png`.
 
 The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
 commit 0a0d024, before those changes: SIGNOFF PASS for `bizerte_vjr` (28 checks with the
