@@ -193,12 +193,34 @@ if {$setup < ($pass == 1 ? $setup_margin : 0.0)} {
 # registers' latency, which only the next pass's extraction shows.
 foreach move $far_sinks {
   lassign $move load from to distance new_distance
+  # The port leaves (clkbuf_port_*, flow/bizerte_vjr/clock.tcl) were each hung on the branch
+  # that brings their registers nearest the mean clock arrival, which the port budgets are
+  # taken from: their registers stay on them, and no other register joins them.
+  if {[string match clkbuf_port_* $from] || [string match clkbuf_port_* $to]} {
+    puts [format "clock sink %s: %.1f um from the driver of %s, left on its leaf (port leaf %s)" [[$load getInst] getName] $distance $from \
+      [expr {[string match clkbuf_port_* $from] ? $from : $to}]]
+    continue
+  }
   $load disconnect
   $load connect [$block findNet $to]
   puts [format "clock sink %s: %.1f um from the driver of %s, now on %s at %.1f um" [[$load getInst] getName] $distance $from $to $new_distance]
 }
 foreach move [far_clock_buffers $clock_slew_target $clock_off_um] {
   lassign $move inst x y slew off
+  # Only a leaf buffer moves. A buffer above other clock buffers sets the latency of every
+  # register below it, and its move is timed only by the next pass: in trial t2 pass 1 moved
+  # clkbuf_5_19__f_clk_regs 11.1 um for 0.5 ps over the slew target: the registers of the
+  # port leaf under it were clocked 30.6 ps later (hold -21.9 ps on scan hops into them), and
+  # the rerouted parent net clocked its sibling clkbuf_5_18__f_clk_regs 23.6 ps later (setup
+  # -22.0 ps from its registers). Its slew is left to the sizing below and the SDC's limit.
+  set branch 0
+  foreach load [load_iterms [[$inst findITerm Y] getNet]] {
+    if {![is_register_clock $load]} { set branch 1; break }
+  }
+  if {$branch} {
+    puts [format "clock buffer %s: %.1f ps at SS at its loads, %.1f um from their centre, left as it is (it drives clock buffers)" [$inst getName] $slew $off]
+    continue
+  }
   place_at $inst $x $y
   puts [format "clock buffer %s: %.1f ps at SS at its loads, moved %.1f um to their centre (%.1f, %.1f)" [$inst getName] $slew $off $x $y]
 }
