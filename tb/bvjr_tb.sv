@@ -245,7 +245,8 @@ module bvjr_tb;
   int cut_other;
   logic [27:0] cut_other_value;
   real cut_fall_ns;
-  bit cut_in_access;
+  int cut_access_cycles;
+  bit cut_answered;
 
   // Clocks
 
@@ -2947,12 +2948,12 @@ module bvjr_tb;
     check_counters();
   endtask
 
-  // A policy access cut by an APB reset that falls fall_ns after its setup phase starts, or
-  // after its first access cycle. The master is reset too and drops psel at the first pclk
-  // edge that samples presetn low, and from there the bus carries a write to another slave
-  // with the address of entry other.
+  // A policy access cut by an APB reset that falls fall_ns into its setup phase
+  // (access_cycles 0) or into access cycle access_cycles. The master is reset too and drops
+  // psel at the first pclk edge that samples presetn low, and from there the bus carries a
+  // write to another slave with the address of entry other.
   task automatic cut_policy_access(bit write, int index, logic [27:0] value, int other,
-                                   logic [27:0] other_value, real fall_ns, bit in_access);
+                                   logic [27:0] other_value, real fall_ns, int access_cycles);
     while (apb_busy) begin
       @(posedge pclk);
     end
@@ -2963,7 +2964,7 @@ module bvjr_tb;
     cut_other = other;
     cut_other_value = other_value;
     cut_fall_ns = fall_ns;
-    cut_in_access = in_access;
+    cut_access_cycles = access_cycles;
     cut_request = 1;
     wait (!cut_request);
     apb_busy = 0;
@@ -2981,14 +2982,24 @@ module bvjr_tb;
     if (cut_write) begin
       void'(model.policy_begin(cut_index, cut_value, cycle));
     end
-    if (cut_in_access) begin
+
+    // Access cycles before the fall, each of which must still be waiting
+    cut_answered = 0;
+    for (int k = 0; k < cut_access_cycles; k++) begin
       @(posedge pclk);
+      if (k > 0 && apb_pready) begin
+        cut_answered = 1;
+      end
       apb_penable <= 1'b1;
     end
     #(cut_fall_ns);
     presetn = 1'b0;
 
+    // An answer at this edge still completes the access, so it would be no cut
     @(posedge pclk);
+    if (cut_access_cycles > 0 && apb_pready) begin
+      cut_answered = 1;
+    end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite <= 1'b1;
@@ -3005,29 +3016,54 @@ module bvjr_tb;
     cut_request = 0;
   end
 
+  // Read-back of one entry around the cuts
+  function automatic void check_cut_entry(string where, int index, logic [27:0] data, logic [27:0] expected,
+                                          bit allow_taken, logic [27:0] taken);
+    if (data == expected || (allow_taken && data == taken)) begin
+      return;
+    end
+    fail($sformatf("%s: entry %0d reads %h, expected %h%s", where, index, data, expected,
+                   allow_taken ? $sformatf(" or the cut write's %h", taken) : ""));
+  endfunction
+
   task automatic test_policy_cut();
+    localparam int CUTS = 18;
     logic [27:0] entries[64];
     bit used[logic [27:0]];
     logic [31:0] data;
     logic [27:0] value;
     logic [27:0] other_value;
+    logic [27:0] cut_read;
     bit write;
     int index;
     int other;
     real fall_ns;
-    bit in_access;
+    int access_cycles;
+    int waits_min;
+    int waits_max;
+    int taken;
+    int left;
     string access_name;
     string phase_name;
-    // Read or write, entry, entry on the bus after the cut, fall time, cut in the access phase
-    bit plan_write[10] = '{0, 0, 1, 1, 0, 1, 0, 1, 0, 1};
-    int plan_index[10] = '{31, 31, 12, 57, 5, 40, 63, 0, 31, 48};
-    int plan_other[10] = '{48, 48, 48, 31, 40, 5, 0, 63, 48, 31};
-    real plan_fall[10] = '{1.5, 1.5, 1.5, 1.5, 0.5, 4.0, 7.0, 9.5, 1.5, 1.5};
-    bit plan_access[10] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    // Read or write, entry, entry on the bus after the cut, fall time in ns, and the access
+    // cycle in which presetn falls (0 for the setup phase). The cuts from access cycle 2 on
+    // fall while the access waits for the core.
+    bit plan_write[CUTS] = '{0, 0, 1, 1, 0, 1, 0, 1, 0, 1,
+                             1, 1, 1, 0, 1, 1, 0, 1};
+    int plan_index[CUTS] = '{31, 31, 12, 57, 5, 40, 63, 0, 31, 48,
+                             21, 44, 7, 58, 63, 35, 12, 26};
+    int plan_other[CUTS] = '{48, 48, 48, 31, 40, 5, 0, 63, 48, 31,
+                             44, 21, 58, 7, 0, 12, 35, 50};
+    real plan_fall[CUTS] = '{1.5, 1.5, 1.5, 1.5, 0.5, 4.0, 7.0, 9.5, 1.5, 1.5,
+                             1.5, 8.0, 5.0, 1.5, 1.5, 3.0, 6.5, 1.5};
+    int plan_cycles[CUTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1,
+                              2, 2, 3, 3, 4, 5, 6, 7};
     start_run(0);
 
     // Distinct values in every entry and on the bus
     used[28'hbadf00d] = 1;
+    waits_min = 1000;
+    waits_max = 0;
     for (int i = 0; i < 64; i++) begin
       value = (i == 48) ? 28'h13f4bb6 : 28'($urandom);
       while (used.exists(value)) begin
@@ -3036,15 +3072,28 @@ module bvjr_tb;
       used[value] = 1;
       entries[i] = value;
       policy_write(i, value);
+      waits_min = (apb_last_waits < waits_min) ? apb_last_waits : waits_min;
+      waits_max = (apb_last_waits > waits_max) ? apb_last_waits : waits_max;
     end
     src_policies = 64;
+    $display("cycle %0d: uncut policy writes waited %0d to %0d pclk cycles", cycle, waits_min, waits_max);
 
-    for (int k = 0; k < 10; k++) begin
+    taken = 0;
+    left = 0;
+    for (int k = 0; k < CUTS; k++) begin
       write = plan_write[k];
       index = plan_index[k];
       other = plan_other[k];
       fall_ns = plan_fall[k];
-      in_access = plan_access[k];
+      access_cycles = plan_cycles[k];
+      if (inject == "cut_setup") begin
+        access_cycles = 0;
+      end
+      // A cut in access cycle n needs an access that still waits at its end
+      if (access_cycles > waits_min) begin
+        fail($sformatf("testbench: cut %0d falls in access cycle %0d, but a policy write may be answered after %0d wait cycles",
+                       k, access_cycles, waits_min));
+      end
       value = 28'($urandom);
       while (used.exists(value)) begin
         value = 28'($urandom);
@@ -3063,23 +3112,39 @@ module bvjr_tb;
         open_admission();
       end
 
-      cut_policy_access(write, index, value, other, other_value, fall_ns, in_access);
+      cut_policy_access(write, index, value, other, other_value, fall_ns, access_cycles);
       access_name = write ? "write" : "read";
-      phase_name = in_access ? "access" : "setup";
-      $display("cycle %0d: policy %s of entry %0d cut by an APB reset %0.1f ns into its %s phase, ADMIT %0d",
-               cycle, access_name, index, fall_ns, phase_name, k % 2);
+      phase_name = (access_cycles == 0) ? "setup phase" : $sformatf("access cycle %0d", access_cycles);
+      $display("cycle %0d: cut %0d, policy %s of entry %0d cut by an APB reset %0.1f ns into its %s, ADMIT %0d",
+               cycle, k, access_name, index, fall_ns, phase_name, k % 2);
       $display("bus then at entry %0d with %h", other, other_value);
+      if (cut_answered) begin
+        fail($sformatf("testbench: cut %0d, policy %s of entry %0d answered before the APB reset took psel",
+                       k, access_name, index));
+      end
 
-      // Reset values, then the entries on the bus as last written or, for the cut write, its
-      // new value
+      // Reset values, then the cut entry, the entry on the bus and entry 0, each as last
+      // written or, for the cut write's own entry, with its new value
       apb_read(12'(ADDR_CTRL), data);
       apb_read(12'(ADDR_QUIET), data);
       apb_read(12'(12'h400 + 4 * index), data);
-      if (write) begin
-        $display("entry %0d reads %h after the cut write of %h (was %h)", index, data[27:0], value, entries[index]);
+      cut_read = data[27:0];
+      check_cut_entry($sformatf("cut %0d, cut entry", k), index, cut_read, entries[index], write, value);
+      if (write && cut_read == value) begin
+        taken++;
+        $display("entry %0d took the cut write of %h (was %h)", index, value, entries[index]);
+      end else if (write && cut_read == entries[index]) begin
+        left++;
+        $display("entry %0d kept %h after the cut write of %h", index, cut_read, value);
       end
       apb_read(12'(12'h400 + 4 * other), data);
+      check_cut_entry($sformatf("cut %0d, entry on the bus", k), other, data[27:0], entries[other], 0, 0);
       apb_read(12'h400, data);
+      if (index == 0) begin
+        check_cut_entry($sformatf("cut %0d, cut entry read again", k), 0, data[27:0], cut_read, 0, 0);
+      end else if (other != 0) begin
+        check_cut_entry($sformatf("cut %0d, entry 0", k), 0, data[27:0], entries[0], 0, 0);
+      end
 
       // Settle the entry that the cut write may have changed
       if (write) begin
@@ -3087,9 +3152,19 @@ module bvjr_tb;
       end
     end
 
+    // Both outcomes of a cut write must have been seen
+    $display("cut writes: %0d took effect, %0d left their entry unchanged", taken, left);
+    if (taken == 0) begin
+      fail("policy_cut: no cut write took effect, so a cut write that lands was never checked");
+    end
+    if (left == 0) begin
+      fail("policy_cut: every cut write took effect, so a cut write that is dropped was never checked");
+    end
+
     // No other entry changed at any cut
     for (int i = 0; i < 64; i++) begin
       apb_read(12'(12'h400 + 4 * i), data);
+      check_cut_entry("after the last cut", i, data[27:0], entries[i], 0, 0);
     end
     check_counters();
   endtask
