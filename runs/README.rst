@@ -361,9 +361,20 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 1,448 cells new or changed
      - 
      - ``a0_rel12.rst``
+   * - t3
+     - 320
+     - trial: the edit step of ECO pass 1 at commit 3342665 (only leaf clock buffers move) on a copy of rel12a's routed database; route not run
+     - +2.8 (after the edits)
+     - 
+     - +8.0 (after the edits, func)
+     - 
+     - 
+     - 1,451 cells new or changed, 1,031 hold buffers
+     - 
+     - ``a0_rel12.rst``
    * - rel12b
      - 320
-     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; global route equal to rel12a's byte for byte; in detailed routing at the session's end, resumes from the saved global route
+     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; global route and detailed route equal to rel12a's byte for byte; moved by fast-forward to 1286768 (the ECO change of t3) before its ECO passes, which no earlier stage reads
      - 
      - 
      - 

@@ -222,11 +222,54 @@ The cells of rel12a's routed database (``8_route.odb``), by unit with the macros
 in ``runs/layout_rel12a_route_cells.png``; it has no final database, so there is no routing
 picture. Report lines of t1, rel12a and t2 are in ``runs/reports/rel12.txt``.
 
+Trial t3
+--------
+
+t2's moved buffer drives other clock buffers: the port leaf ``clkbuf_port_54`` and its
+siblings. Its move changes the latency of every register below it, and only the next pass's
+extraction times that. The launch side of t2's setup misses shows the same move: from the
+start's extraction to t2's, ``clkbuf_5_18__f_clk_regs``, a sibling on the same parent net
+``clknet_4_9_0_clk_regs``, went from 50.2 to 75.6 ps at SS (that net's load from 18.6 to
+22.8 fF), so its registers launched 23.6 ps later. ``u_vrd_ids.vrd_accept`` read -33.8 ps
+before pass 1 and -20.6 ps after it, and ``u_order.forward_valid`` -14.0 and -22.0 ps.
+
+Commit 3342665 moves only leaf buffers (those that drive register clock pins alone) and keeps
+every register on or off a port leaf as the clock stage left it. It changes only
+``flow/bizerte_vjr/eco.tcl``, which is not an input of the stages up to the detailed route.
+Trial t3 ran pass 1's edit step of that commit on a copy of rel12a's ``8_route.odb`` and the
+start extraction, at 4 threads::
+
+    clock buffer clkbuf_5_19__f_clk_regs: 55.5 ps at SS at its loads, 11.1 um from their centre, left as it is (it drives clock buffers)
+    sized up 1 clock drivers
+    [INFO RSZ-0046] Found 1392 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1031 hold buffers.
+    after the edits: setup 2.8 ps at SS, hold 8.0 ps at FF (func)
+    1451 cells new or changed, 0 nets in markers, 0 gaps at end-of-line markers, wires of 0 nets removed, 135 put back, 2839 nets to route
+
+The resizer now reaches the 8 ps target in func, as in run rel11b, where in t2 it stopped at
++2.4 ps. On placement estimates (the late clock arrival over both corners, before and after
+the edit), the 275 registers on port leaves keep their arrival exactly. Of the 10,969 timed
+registers, 166 moved by more than 3 ps: those under the clock driver that was sized up
+(``clkbuf_5_11__f_clk_regs`` to BUFx16f, about 8 ps earlier), the 13 moved sinks (up to
+8.3 ps later, and ``u_release.verdict_drop[3]`` 42.1 ps earlier, from a leaf 88.6 um away
+to one at 32.0 um) and the other registers on the leaves that those sinks left or joined
+(about 4 ps). The
+route and extraction of t3 were not run, since run rel12b's pass 1 makes the same edit on an
+equal database.
+
 Run rel12b
 ----------
 
 ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in a clean clone
 of commit 44914c1 with the lock folder beside it, started at 05:29 on 2026-12-28. Its
-global route equals rel12a's byte for byte (``7_grt.odb``, the gate report). It was in
-detailed routing when this session ended; it resumes from its saved global route at the same
-commit, and its ECO pass 1 will meet trial t2's timing unless the flow changes first.
+global route equals rel12a's byte for byte (``7_grt.odb``, the gate report). Detailed
+routing was stopped by the end of that session and ran again from the saved global route,
+at the same commit and thread count (``make bvjr-route``, 07:40 to 09:30, 1 h 51 min); its
+``8_route.odb`` and marker report again equal rel12a's byte for byte (16 rounds, no marker
+left).
+
+The clone was then moved by a fast-forward to commit 1286768, which adds the ECO change of
+trial t3 (``flow/bizerte_vjr/eco.tcl``) and the bench's new ``policy_cut`` cuts. No input
+of the stages up to the detailed route changed, so ``make signoff`` at that commit started
+at ECO pass 1 (09:32) and keeps every earlier database. Its pass 1 starts from the same
+database as trial t3.

@@ -56,7 +56,7 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Commits a21ac83 to 44914c1 mend six faults, each shown by a test, a check or a run that failed before:
+Commits a21ac83 to 3342665 mend seven faults, each shown by a test, a check or a run that failed before:
 - A policy access cut by an APB reset in its setup phase took its fields from the bus a
   cycle later, with `psel` low, and could write another slave's data into another entry.
   The APB side now takes the fields in the transfer's first cycle and drops an access whose
@@ -77,6 +77,10 @@ Commits a21ac83 to 44914c1 mend six faults, each shown by a test, a check or a r
   gate whose buffers had a like name, a change of function, and their incremental global
   route stopped on congestion (GRT-0232). Both were seen in run rel12a and mended at commit
   44914c1.
+- ECO pass 1 moved a clock buffer that drives other clock buffers to the centre of its
+  loads, for 0.5 ps of slew. In trial t2 the port leaf under it was then clocked 30.6 ps
+  later (hold -21.9 ps) and a sibling 23.6 ps later (setup -22.0 ps). Since commit 3342665
+  only leaf buffers move, and no register leaves or joins a port leaf (trial t3).
 
 Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
 (`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
@@ -110,18 +114,18 @@ check, the global-route gate missed).
 
 Open:
 - The deciding run of the present RTL, run rel12b (above, `runs/a0_rel12.rst`): A0's layout,
-  sign-off and checks, then A1's, views and hand-off folders. On this machine detailed
-  routing alone took 2 h 07 min in run rel12a, so the run outlasts a session and resumes
-  from its last saved stage at the same commit. Run rel11d, the earlier deciding run at
-  commit ac38030, stopped in detailed routing at the end of its session and is not resumed,
-  since its RTL is no longer the present one.
-- ECO pass 1 on a copy of rel12a's routed database at commit 44914c1 (trial t2): the
-  resizer's hold repair stops at +2.4 ps in func (RSZ-0064), where run rel11b's reached its
-  8 ps target, and after the pass's route its extraction reads setup -22.0 ps and hold
-  -21.9 ps. The hold misses are scan hops into the data-loss verdict port registers, whose
-  clock came 30.6 ps later once pass 1 had moved the clock buffer above their port leaf by
-  11.1 um. Passes 2 and 3 would have to mend that; whether the buffer should be kept from
-  the move is the next thing to read (`runs/a0_rel12.rst`). Run rel12b runs the same flow.
+  sign-off and checks, then A1's, views and hand-off folders. Its global and detailed routes
+  equal run rel12a's byte for byte (detailed routing 1 h 51 min on this machine). The clone
+  moved by fast-forward to commit 1286768 before the ECO passes, which no earlier stage
+  reads, and the passes were running when this was written. The run outlasts a session and
+  resumes from its last saved stage. Run rel11d, the earlier deciding run at commit
+  ac38030, stopped in detailed routing and is not resumed, since its RTL is no longer the
+  present one.
+- ECO pass 1's edit step at commit 3342665 on a copy of the same routed database (trial t3)
+  reaches setup +2.8 ps and hold +8.0 ps on the start's parasitics, with 1,031 hold
+  buffers. What the pass's route and extraction read is for run rel12b to show; in trial t2
+  the route turned +2.8 / +2.4 ps into -22.0 / -21.9 ps, most of it through the clock move
+  that commit 3342665 removes.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
   6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
   both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
