@@ -155,10 +155,11 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit b574151 from a clean clone with an empty HOME in 27 minutes,
-beside run rel12b's first stages and trial t2, and on commit 16038b8 (the mended RTL, its
-bench runs, `check-timed` and the A1 part of `make signoff`) in 19 minutes, beside run
-rel12a's first stages. It passed on commits e2ced8b (the SPEF read for each corner) and
+CI (`.ci/run`) passed on commit 1ddcaa4 (the ECO change of trial t3 and the longer
+`policy_cut`) from a clean clone with an empty HOME in 20 minutes, beside run rel12b's ECO
+pass 1. It passed on commit b574151 in 27 minutes, beside run rel12b's first stages and
+trial t2, and on commit 16038b8 (the mended RTL, its bench runs, `check-timed` and the A1
+part of `make signoff`) in 19 minutes, beside run rel12a's first stages. It passed on commits e2ced8b (the SPEF read for each corner) and
 4ce7e25 (the last ECO stage, the mended IR cases and the hand-off manifests) in 15 minutes.
 Earlier it passed on commits 16deffd (21 minutes), 7307013 (26), dc44d22 (19), b7478ff (18)
 and be65898 (release 1.0's documents, 17). CI runs the flow through placement, not the
