@@ -62,11 +62,12 @@ $(BVJR)/8_eco_3.inputs: $(BVJR)/8_eco_2.odb FORCE
 $(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
 	BVJR_ECO_PASS=$* $(RUN_STAGE) eco_$* $(BVJR)/8_eco_$*.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco.tcl
 
-# Setup misses left by the passes, mended by Vt swaps that move no wire
-# (flow/bizerte_vjr/eco_last.tcl)
+# What the passes left: setup by Vt swaps, nets over the slew limit by repeater chains, and the
+# route of those nets and of the nets in pass 3's markers (flow/bizerte_vjr/eco_last.tcl)
 $(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_3.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl flow/lib/eco_vt.tcl constraints/bizerte_vjr_func.sdc \
-	  $(BVJR_COMMON)
+	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_drc.rpt $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl \
+	  flow/lib/eco_vt.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_off_access.py constraints/bizerte_vjr_func.sdc \
+	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs
 	$(RUN_STAGE) eco_last $(BVJR)/8_eco_last.log $(DETAIL_OPENROAD) flow/bizerte_vjr/eco_last.tcl

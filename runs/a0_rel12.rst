@@ -62,8 +62,8 @@ with ``signoff run --only lock,design,bench,coverage`` (bench 16 of 16 items, co
 Not run for these changes: ``tb/credit_bad_copies.sh`` (about 35 minutes, outside CI),
 whose unchanged copy now also runs the three new entries, and gate-level simulation, which
 sign-off runs in the deciding run. The first was run later, at commit 1286768 for A0 (14 of
-14 copies caught, ``PASS credit bad copies a0: all 14 caught``); A1's copies were not run
-again. ``duplicates --change --base 7d56ea2`` pairs the walk
+14 copies caught, ``PASS credit bad copies a0: all 14 caught``) and for A1 (``PASS credit
+bad copies a1: all 15 caught``). ``duplicates --change --base 7d56ea2`` pairs the walk
 below the clock gates in ``scripts/check_timed.tcl`` with the clock tree walk of
 ``flow/bizerte_vjr/clock.tcl``; the project's checks source no flow stage script, so the
 pair stands. Its other pairs are test set-up in the bench and port lists that match RTL

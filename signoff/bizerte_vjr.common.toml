@@ -90,8 +90,8 @@ reason = "request of the four-phase policy access handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["set_admit", "set_quiet"]
-to = ["u_stats.admit_copy", "u_stats.quiet_copy"]
-reason = "settings held by the APB side from before set_req rises until set_ack falls, taken on the synchronised request"
+to = ["u_stats.admit_copy", "u_stats.quiet_length"]
+reason = "settings held by the APB side from before set_req rises until set_ack falls, taken on the synchronised request; quiet_length takes QUIET only at the first copy after the core reset"
 
 [[crossing]]
 scheme = "qualified"
