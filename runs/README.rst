@@ -374,13 +374,24 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel12.rst``
    * - rel12b
      - 320
-     - clean clone of 44914c1 (``make signoff``, lock folder beside it), the deciding run; global route and detailed route equal to rel12a's byte for byte; moved by fast-forward to 1286768 (the ECO change of t3) before its ECO passes, which no earlier stage reads
+     - clean clone of 44914c1 (``make signoff``, lock folder beside it); global route and detailed route equal to rel12a's byte for byte; moved by fast-forward to 1286768 (the ECO change of t3) before its ECO passes, which no earlier stage reads; A0 sign-off FAIL (crossings, slew, 3 shorts); moved to 64b20b5 (last ECO with repeaters and the markers' route) and started again at the last ECO: SIGNOFF PASS for A0, project checks failed on spare reach, port skew and clock slew
+     - -19.2, +1.0, +0.2 (after ECO passes 1 to 3), +4.3 (last ECO and sign-off)
+     - 0.0 (after pass 2 onward)
+     - +2.9, +0.6, +3.6 (after passes 1 to 3), +3.7 (last ECO and sign-off)
+     - 
+     - pass 3: 19 markers left (3 shorts); last ECO: 0
+     - 
+     - 
+     - ``a0_rel12.rst``
+   * - t4
+     - 320
+     - trial: the edit step of the last ECO at commit 64b20b5 on rel12b's pass 3 database; route not run (rel12b ran it)
+     - +4.4 (after 3 Vt swaps)
      - 
      - 
      - 
      - 
-     - 
-     - 
+     - 16 cells new or changed, 13 repeaters
      - 
      - ``a0_rel12.rst``
    * - s2

@@ -275,3 +275,150 @@ trial t3 (``flow/bizerte_vjr/eco.tcl``) and the bench's new ``policy_cut`` cuts.
 of the stages up to the detailed route changed, so ``make signoff`` at that commit started
 at ECO pass 1 (09:32) and keeps every earlier database. Its pass 1 starts from the same
 database as trial t3.
+
+ECO passes of run rel12b
+------------------------
+
+At commit 1286768 (stage times from the build folder's logs, 10 threads):
+
+- Pass 1 (09:32 to 11:07). Its edit database equals trial t3's byte for byte. The route
+  took 2,890 nets through 14 rounds (markers after each: 7,060, 3,828, 480, 202, 123, 119,
+  104, 84, 36, 6, 2, 2, 0), and the pass's extraction read setup -19.2 ps at SS (total
+  -19.2 ps) and hold +2.9 ps at FF, against -22.0 / -21.9 ps in trial t2.
+- Pass 2 (11:07 to 12:16). Start: 12 nets over the slew targets. After the edits setup
+  +9.5 ps and hold +2.0 ps on the start's parasitics, 150 cells new or changed, 255 nets
+  routed through 11 rounds to no marker; its extraction read setup +1.0 ps and hold +0.6 ps.
+- Pass 3 (12:16 to 13:47). Start: 7 nets over the slew targets, among them
+  ``adm_record[55]`` (328.3 ps) and ``adm_record[58]`` (376.9 ps). The slew step stepped
+  their inverters up (``_071914_`` INVx11 to INVx13, ``_071911_`` INVx6 to INVx8 and then
+  INVx11) and moved the farthest load of ``adm_record[55]`` (164.5 um away) to a BUFx4
+  halfway. 97 cells new or changed, 195 nets to route. The route reached its last round,
+  16, with 19 markers left (21, 21, 19, 19 in rounds 13 to 16), all within x 263 to 268 um
+  and y 59 to 63 um, three of them shorts. Its extraction read setup +0.2 ps and hold
+  +3.6 ps.
+- The last ECO stage of that commit took no marker report and swapped no cell; the final
+  stage and the GDS followed.
+
+A0 sign-off of run rel12b
+-------------------------
+
+``signoff run`` on that final database (13:51) gave, before the end of the session stopped
+it at about 14:04 after 760 s, with DRC, routing, gate-level simulation, mutants and the
+checks after them not yet reported::
+
+    FAIL  crossings    11 of 13 items passed
+            fail unlisted/func: 16 crossings with no [[crossing]] entry: set_quiet[9] (pclk) to u_stats.quiet_length[9] (clk).
+            fail qualified/set_admit: set_quiet, u_stats.quiet_copy: matches no crossing that an earlier entry has not taken
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 21 pins over; worst u_disp_app.entry_data[495]$_DFF_P_/D 0.603 ns (at most 0.32)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 3 shorts: _021039_ to net9424, _007178_ to net9532, _034512_ to net12323
+
+and passed lock, placement, size, structure, grid, design, equiv, bench (16 of 16),
+coverage, parasitics, slack (36 of 36), corners, macros, power, clocks, constrained,
+exceptions and sdc.
+
+Causes, as read from the databases:
+
+- Crossings. Commit a21ac83 replaced ``u_stats.quiet_copy`` by ``u_stats.quiet_length``,
+  which takes ``QUIET`` only at the first copy after the core reset, and the qualified
+  settings entry of ``signoff/bizerte_vjr.common.toml`` still named the old register. The
+  entry now names the new one; ``signoff run --only crossings`` on rel12b's netlist at
+  commit 64b20b5 passed 13 of 13.
+- Slew. The 21 pins lie on three nets. ``adm_record[55]`` drives eight data pins of each
+  dispatch FIFO, 39.6 and 71.5 um from its inverter, and a buffer 81.9 um the other way;
+  pass 3's reroute took its wire from 289.8 to 360.7 um, with 263.6 um on M3 and M4, and its
+  far pins went from 0.270 to 0.603 ns at SS while the inverter's own pin went from 0.149 to
+  0.102 ns. ``adm_record[58]`` went from 258.6 to 423.8 um of wire (0.410 ns at a buffer
+  180.9 um away), and the QN net of its register, an SDFHx1 40.3 um from the inverter, from
+  0.278 to 0.408 ns, since the inverter had grown from INVx6 to INVx11. Stepping a driver up
+  leaves the wire's resistance as it was; the fix is to cut the wire.
+- Shorts. They are three of pass 3's 19 markers. The last ECO stage read no marker report,
+  so nothing stopped the flow or routed those nets again.
+
+Commit 64b20b5 makes the last ECO stage an edit, route and extraction like a pass: Vt swaps
+to 3 ps of setup, repeater chains on the nets over the SDC's 0.32 ns at SS
+(``flow/lib/eco_repeaters.tcl``: the loads beyond 20 um of the driver, in clusters, each
+reached by BUFx4 buffers at most 40 um apart, with a first buffer beside a register driver,
+scan inputs left on the driver, and only where the paths keep 25 ps of setup a buffer plus
+20 ps and the loads left on the driver keep 10 ps of hold), then the route of those nets and
+of the nets in pass 3's markers, with the router's rip-up rounds whenever markers are left.
+A route that leaves a marker now stops the flow before the final stage.
+
+Its edit step, run first on a copy of pass 3's database (trial t4) and then in rel12b's
+clone at commit 64b20b5, read::
+
+    last ECO: 3 cells swapped, setup 0.2 ps at SS before, 4.4 ps after
+    net _011139_: 407.8 ps at SS, 1 loads 40.3 um from adm_record\[58\]$_DFF_P_ reached by slew_repeater_2, slew_repeater_1 (setup room 411.2 ps, near hold 59.4 ps)
+    net adm_record\[55\]: 603.0 ps at SS, 1 loads 81.9 um from _071914_ reached by slew_repeater_4, slew_repeater_3 (setup room 494.4 ps, ...)
+    net adm_record\[55\]: 603.0 ps at SS, 8 loads 71.5 um from _071914_ reached by slew_repeater_6, slew_repeater_5 (...)
+    net adm_record\[55\]: 603.0 ps at SS, 8 loads 39.6 um from _071914_ reached by slew_repeater_7 (...)
+    net adm_record\[58\]: 409.9 ps at SS, 1 loads 180.9 um from _071911_ reached by slew_repeater_11, slew_repeater_10, slew_repeater_9, slew_repeater_8 (...)
+    net adm_record\[58\]: 409.9 ps at SS, 1 loads 42.5 um from _071911_ reached by slew_repeater_12 (...)
+    net adm_record\[58\]: 409.9 ps at SS, 2 loads 28.0 um from _071911_ reached by slew_repeater_13 (...)
+    last ECO: 16 cells new or changed, 14 nets in markers, 0 gaps at end-of-line markers, wires of 17 nets removed, 12 put back, 30 nets to route
+
+Legalisation put ``slew_repeater_13`` 17 um from the centre of its two loads, in the
+nearest free sites; the other repeaters stand within 4.1 um of their planned points.
+
+Run rel12b was moved by a fast-forward to commit 64b20b5 (the last ECO stage above, the
+crossing entry and records), which changes no input of the ECO passes, and ``make signoff``
+started again at the last ECO stage at 15:33. Its edit step printed the same lines as
+trial t4's. The route took 39 nets through the marker rounds to 5 markers at round 16, then the
+rip-up rounds, and ended with none (markers after each round: 853, 496, 242, 182, 137, 143,
+131, 115, 113, 86, 86, 17, 17, 17, 5; rip-up 5, 5; then 5 and 0). The stage took 6,061 s.
+Its extraction read::
+
+    ss setup worst slack 4.3 ps, total negative slack 0.0 ps
+    ff hold worst slack 3.7 ps, total negative slack 0.0 ps
+
+with no signal net over 320 ps at SS (the worst, ``u_disp_app.g_entry[4].u_gate.enable``,
+317.1 ps; six nets between 300 and 320 ps) and ``clknet_5_19__leaf_clk_regs`` at 73.0 ps at
+SS.
+
+A0 sign-off at commit 64b20b5::
+
+    SIGNOFF PASS bizerte_vjr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +4.3 ps, hold +3.7 ps, 114.03 mW and 49,130 timed endpoints (``runs/signoff.csv``
+of that run, not committed). The project's checks on the same database (``make -k checks``)
+passed ``spare-share`` (2.20%), ``vt`` (SLVT 1.20% by count), ``timed-func`` and
+``timed-shift`` (0 of 11,219 flops untimed, 0 of the 7,040 behind 290 clock gates), the
+strip skew, the ``pclk`` port skew, ``ir-model``, ``scan`` (8 chains) and ``xprop``, and
+failed three::
+
+    FAIL spare-reach: farthest of 22952 points on a 1.0 um raster is 17.59 um from a complete group, at (266.2, 78.0); 27 points beyond 15 um
+    FAIL port-skew-clk-ss: 968 port registers from 460.9 to 527.9 ps (mean 480.5), at most 33.6 ps from the mean of all registers (limit 30); earliest mal_disp_data[45]$_DFFE_PP_/CLK, latest u_vrd_dlp.pin_payload[16]$_DFF_P_/CLK
+    FAIL port-skew-clk-ff: 968 port registers from 282.7 to 339.0 ps (mean 297.5), at most 37.5 ps from the mean of all registers (limit 30); earliest mal_disp_data[45]$_DFFE_PP_/CLK, latest u_vrd_dlp.pin_payload[16]$_DFF_P_/CLK
+    FAIL clock-slew-ss: 15090 clock tree pins at ss, worst slew 73.0 ps at clkbuf_port_54/A, 1 over the SDC's 60 ps
+
+The sign-off tool's own ``clocks`` and ``electrical`` checks passed on the same database; the
+project's checks time every clock tree pin, buffer inputs included, and the port registers
+against the mean of all registers. So A0 is not signed off by the project's rule (every
+project check passing on the database).
+
+Causes, as read from the stage databases:
+
+- Spare reach. ``scripts/check_spares.tcl`` on the stage databases of this run: the placed
+  database passes (farthest point 13.89 um, at (263.2, 74.2)), and the clock-stage database
+  and every later one fail with the same figure, 17.59 um at (266.2, 78.0). The spare cells
+  are PLACED, not FIRM, and the clock stage's legalisation moved those of groups 222 to 226
+  and 240 near the north edge, up to 16.0 um (``spare_223_nor``, from x 277.1 to 291.2 um;
+  ``spare_223_nand`` 12.0 um). The ECO stages lock every cell that they do not change, and
+  moved no spare cell. In run rel11b the check passed on the final database (14.14 um).
+- Clock slew and port skew. ``clkbuf_5_19__f_clk_regs`` drives eight clock buffers, among
+  them the port leaf ``clkbuf_port_54`` 48 um east of it, over 104 to 112 um of wire. ECO
+  pass 1 left it as it was (it drives clock buffers, commit 3342665), and the clock-driver
+  sizing of passes 2 and 3 stepped it from BUFx12 to BUFx16f and then BUFx24. The slew at
+  its loads went 55.5 ps (pass 1's start), 59.1 (after pass 1), 60.6 (after pass 2) and
+  73.0 ps (after pass 3): the larger cell loads its own input net, 121.5 um of wire from a
+  BUFx12, and the wire to ``clkbuf_port_54`` is what sets the slew at its far load. The
+  registers of that port leaf are the latest port registers (``u_vrd_dlp.pin_payload[16]``,
+  527.9 ps at SS). The global-route estimate of the port skew was already 32.8 ps at SS
+  before routing (trial t1). How much of the 33.6 / 37.5 ps the sizing adds was not
+  measured.
+
+None of the three is mended in this record. A fix of the first needs the spare cells held
+FIRM from placement onward, an input of the clock stage, so every later stage runs again;
+the second needs the clock-driver sizing of the ECO passes kept off drivers of clock
+buffers, as their moves are, an input of pass 1.
