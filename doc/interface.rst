@@ -423,7 +423,9 @@ dropped and counted as unexpected. The integration must keep ``QUIET`` above the
 engine latency. A verdict for a pre-reset record that arrives after the quarantine could be
 taken for a new descriptor in the same slot, since a verdict carries only the slot number.
 The quarantine lasts the ``QUIET`` of the first copy that the core takes after the core
-reset. A later copy, from a write or from an APB reset, does not change it.
+reset. A later copy, from a write or from an APB reset, does not change it. An APB reset
+that begins within 5 ``pclk`` cycles after ``rst_n`` rises may hold the first copy until it
+ends; the quarantine then counts from the rise of ``presetn``.
 
 A core reset alone does not clear the event counters, and counts made before it are kept.
 A policy access that is waiting for the core when a core reset begins ends with

@@ -276,7 +276,8 @@ The settings handshake runs through the APB reset, so a copy in flight completes
 reset clears only the handshake flops of the core's settings receiver, not the core's copy
 or its quarantine. The core takes the quarantine length from the first copy after a core
 reset, and later copies change only ``ADMIT``, so an APB reset during a quarantine neither
-restarts, ends nor lengthens it.
+restarts nor ends it, and lengthens it only when it begins within 5 ``pclk`` cycles after
+``rst_n`` rises (interface specification, Resets).
 ``CTRL.ADMIT`` resets to 0 because the policy table has no reset value: software writes the
 policies first and then opens admission.
 
