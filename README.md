@@ -13,14 +13,16 @@ and one release out per cycle. It is built in ASAP7 for a 900 MHz core clock wit
 The RTL changed at commit a21ac83 (the settings and policy crossings under resets, below),
 and the shift-mode constraints at commit bf95c6e, so no layout of the present RTL is signed
 off yet. Since commit 16038b8 `make signoff` also builds revision A1 and signs it off with
-the project's checks on its database. Run rel12a, `make signoff FLOW_THREADS=8
-ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone of commit 16038b8 with the lock
-folder beside it, stopped in its first ECO pass, where its log also showed the ECO library
-moving registers across clock gates; commit 44914c1 mends both (`runs/a0_rel12.rst`). The
-deciding run is now run rel12b, the same command in a clean clone of commit 44914c1, started
-at 05:29 on 2026-12-28. Its global route equals rel12a's; it was in detailed routing at the
-end of the session and resumes from its saved global route. It has not finished. The cells
-of rel12a's routed database are in `runs/layout_rel12a_route_cells.png`.
+the project's checks on its database. The deciding run, run rel12b (`make signoff
+FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone with the lock folder
+beside it, `runs/a0_rel12.rst`), began at commit 44914c1 and was moved by fast-forwards to
+commits 1286768 and 64b20b5, each changing no input of the stages that it kept. At commit
+64b20b5 the sign-off command gave SIGNOFF PASS for A0 (setup +4.3 ps at SS, hold +3.7 ps at
+FF), but three of the project's checks failed on that database: spare reach (17.59 um
+against 15), the `clk` port skew (33.6 ps at SS and 37.5 ps at FF against 30) and the clock
+slew (73.0 ps at one clock buffer input against the SDC's 60 ps). A0 is therefore not signed
+off, and the layout has to be made again from the clock stage (Open, below). The cells of
+run rel12a's routed database are in `runs/layout_rel12a_route_cells.png`.
 
 The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
 commit 0a0d024, before those changes: SIGNOFF PASS for `bizerte_vjr` (28 checks with the
@@ -56,7 +58,7 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Commits a21ac83 to 3342665 mend seven faults, each shown by a test, a check or a run that failed before:
+Commits a21ac83 to 64b20b5 mend nine faults, each shown by a test, a check or a run that failed before:
 - A policy access cut by an APB reset in its setup phase took its fields from the bus a
   cycle later, with `psel` low, and could write another slave's data into another entry.
   The APB side now takes the fields in the transfer's first cycle and drops an access whose
@@ -81,6 +83,14 @@ Commits a21ac83 to 3342665 mend seven faults, each shown by a test, a check or a
   loads, for 0.5 ps of slew. In trial t2 the port leaf under it was then clocked 30.6 ps
   later (hold -21.9 ps) and a sibling 23.6 ps later (setup -22.0 ps). Since commit 3342665
   only leaf buffers move, and no register leaves or joins a port leaf (trial t3).
+- The last ECO stage swapped Vt only, so the markers that ECO pass 3's route left (three
+  shorts in run rel12b) and three nets over the 0.32 ns slew limit, made slower by the
+  passes' driver steps and detoured reroutes, reached sign-off. Since commit 64b20b5 it puts
+  repeater chains on such nets, routes them with the markers' nets, and stops the flow if
+  its route leaves a marker (run rel12b: SIGNOFF PASS for A0 after it).
+- The sign-off configuration's settings crossing named `u_stats.quiet_copy`, which commit
+  a21ac83 had replaced by `u_stats.quiet_length` (sign-off `crossings`: 16 unlisted).
+  Mended at commit 64b20b5.
 
 Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
 (`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
@@ -98,7 +108,8 @@ and the two ECO library mends above (`runs/a0_rel11_prep.rst`):
 - One ECO library (`flow/lib/eco.tcl`, with `eco_hold_buffers.tcl`, `eco_off_access.py` and
   `eco_vt.tcl`) and three ECO passes (`flow/bizerte_vjr/eco.tcl`), then a last ECO stage
   (`flow/bizerte_vjr/eco_last.tcl`) that mends setup misses left by the passes with Vt swaps
-  only, which move no wire. The register files' M4 pin gaps are closed during every route.
+  only, which move no wire (since commit 64b20b5 it also puts repeaters on slow nets and
+  routes them and the passes' leftover markers). The register files' M4 pin gaps are closed during every route.
   Before each ECO route, the nets whose wires end on a pin away from its access points lose
   their wires, since such a wire stopped the router with DRT-1231 (trial s2). Nets over
   315 ps of slew are split with less setup room than the 300 ps target asks, and the slew
@@ -113,31 +124,42 @@ revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the pr
 check, the global-route gate missed).
 
 Open:
-- The deciding run of the present RTL, run rel12b (above, `runs/a0_rel12.rst`): A0's layout,
-  sign-off and checks, then A1's, views and hand-off folders. Its global and detailed routes
-  equal run rel12a's byte for byte (detailed routing 1 h 51 min on this machine). The clone
-  moved by fast-forward to commit 1286768 before the ECO passes, which no earlier stage
-  reads, and the passes were running when this was written. The run outlasts a session and
-  resumes from its last saved stage. Run rel11d, the earlier deciding run at commit
-  ac38030, stopped in detailed routing and is not resumed, since its RTL is no longer the
-  present one.
-- ECO pass 1's edit step at commit 3342665 on a copy of the same routed database (trial t3)
-  reaches setup +2.8 ps and hold +8.0 ps on the start's parasitics, with 1,031 hold
-  buffers. What the pass's route and extraction read is for run rel12b to show; in trial t2
-  the route turned +2.8 / +2.4 ps into -22.0 / -21.9 ps, most of it through the clock move
-  that commit 3342665 removes.
+- A0 of the present RTL is not signed off. Run rel12b (`runs/a0_rel12.rst`) at commit
+  64b20b5 gave SIGNOFF PASS from the sign-off command and failed three project checks on the
+  same database:
+  - spare reach, 17.59 um at (266.2, 78.0) against 15 um: the placed database passed
+    (13.89 um), and the clock stage's legalisations moved spare cells of six groups near the
+    north edge by up to 16.0 um. Since commit (this one's successor, see git log) the clock
+    stage locks every spare cell first; that change makes every stage from the clock tree
+    run again.
+  - `clk` port skew, 33.6 ps at SS and 37.5 ps at FF against 30 ps: the clock stage's port
+    leaves reached 19.4 ps on placement estimates, the global-route estimate read 32.8 ps at
+    SS, and the latest registers are those of the port leaf `clkbuf_port_54`, under the
+    branch buffer that passes 2 and 3 stepped from BUFx12 to BUFx24. The port leaves are
+    balanced on placement estimates only; not mended.
+  - clock slew, 73.0 ps at `clkbuf_port_54/A` against 60 ps: the same branch buffer's
+    steps loaded its own input net (121.5 um of wire from a BUFx12), and its slew at its
+    loads went 55.5, 59.1, 60.6 and 73.0 ps over the passes. The ECO passes still size
+    drivers of clock buffers, which they no longer move; not mended.
+  A1's build, sign-off and checks on this A0 database follow in the same run; their results
+  are in the record where the run reached them.
+- The last ECO stage took 1 h 41 min in run rel12b, nearly all in the route of 39 nets;
+  pass 3's route had stalled at 19 markers around x 263 to 268 um, y 59 to 63 um, and the
+  last ECO's route needed the router's rip-up rounds to reach none.
 - Hold margin (pending row hold_margin): +5.3 ps at FF at sign-off in run rel11b, against the
   6 ps that the block keeps for flat timing at the top. That run's flow read its SPEF once for
   both corners, so its FF scene timed with SS pin capacitances, and the ECO passes aimed hold
   with those figures (on one path +4.7 ps in the flow against +2.25 ps with the SPEF read for
   each corner, equal to sign-off). Since commit ac38030 every session reads the SPEF once for
   each corner; on copies of rel11b's databases this reads +5.3 ps as sign-off does, and ECO
-  pass 3 then buffers 38 endpoints where it buffered 34. Whether that reaches 6 ps is for run
-  rel12b to show. The port budgets in a two-corner session also count from the register at
+  pass 3 then buffers 38 endpoints where it buffered 34. Run rel12b read +3.7 ps at FF at
+  sign-off (A0), so the 6 ps stays missed. The port budgets in a two-corner session also count from the register at
   the SS mean, which moves hold on port paths at FF; that is not changed.
-- The slew step steps a driver up before it splits its net. On the admission registers' long
-  QN nets this took the far inverters to INVx13 and loaded the registers' own QN nets
-  (399.6 ps after pass 2); pass 3's splits mended it, and sign-off found no pin over.
+- The ECO passes' slew step steps a driver up before it splits its net. On the admission
+  registers' long nets this took the inverters to INVx13 and INVx11 and loaded the
+  registers' own QN nets: in run rel11b pass 3's splits mended it; in run rel12b pass 3 left
+  0.603 ns, which the last ECO stage's repeaters mended. The passes themselves are not
+  changed.
 - The hold step's setup room (20 ps) does not count the hold buffer's own delay at SS: in
   run rel11b one buffer cost 34.1 ps where setup kept 31.3 ps, which the last ECO stage then
   mended with Vt swaps.
