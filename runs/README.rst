@@ -383,6 +383,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 
      - 
      - ``a0_rel12.rst``
+   * - t5
+     - 320
+     - trial: the clock stage with the spare cells locked, on rel12b's placed database; later stages not run
+     - +0.3 (placement estimate)
+     - 
+     - -0.0 (placement estimate)
+     - 
+     - 
+     - spare reach 13.89 um (rel12b 17.59 um)
+     - 
+     - ``a0_rel12.rst``
    * - t4
      - 320
      - trial: the edit step of the last ECO at commit 64b20b5 on rel12b's pass 3 database; route not run (rel12b ran it)

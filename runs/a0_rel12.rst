@@ -418,7 +418,24 @@ Causes, as read from the stage databases:
   before routing (trial t1). How much of the 33.6 / 37.5 ps the sizing adds was not
   measured.
 
-None of the three is mended in this record. A fix of the first needs the spare cells held
-FIRM from placement onward, an input of the clock stage, so every later stage runs again;
-the second needs the clock-driver sizing of the ECO passes kept off drivers of clock
-buffers, as their moves are, an input of pass 1.
+Trial t5
+--------
+
+The clock stage now sets every PLACED spare cell LOCKED before its first legalisation (the
+FIRM status stays the mark of the groups beside the respin's logic, which the spare map and
+check count). Trial t5 ran the clock stage of that change on rel12b's placed database in a
+scratch build folder at 4 threads::
+
+    1722 spare cells locked
+    31 port register leaves, the farthest 19.6 ps from the mean at SS with all of them in place
+    PASS spare-reach: farthest of 22952 points on a 1.0 um raster is 13.89 um from a complete group, at (263.2, 74.2); 0 points beyond 15 um
+
+against 17.59 um on rel12b's clock-stage database. Its timing report read setup +0.3 ps at
+SS and hold -0.0 ps at FF on placement estimates (rel12b: +0.3 and +0.6 ps), and its port
+groups 19.3 ps at SS and 17.2 ps at FF at most from the mean (rel12b: 19.4 and 17.2 ps).
+The stages after the clock tree were not run on it.
+
+The port skew and the clock slew are not mended. Both come from the clock tree as routed:
+the port leaves are balanced on placement estimates (19.4 ps at SS), which the global-route
+estimate already read as 32.8 ps, and the ECO passes size drivers of clock buffers, which
+they no longer move.

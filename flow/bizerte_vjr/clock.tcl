@@ -7,6 +7,21 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set clock_buffer BUFx12_ASAP7_75t_L
 
+# Spare cells
+# The spare groups stay where placement left them. In run rel12b this stage's legalisations
+# moved cells of the groups near the north edge by up to 16.0 um, and the farthest point from
+# a complete group went from 13.89 um on the placed database to 17.59 um, over the 15 um
+# reach. Every PLACED spare cell is LOCKED from here on; the FIRM status stays the mark of the
+# groups beside the respin's logic.
+set locked_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked_spares
+  }
+}
+puts "$locked_spares spare cells locked"
+
 # Macro clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
 # flops. We take their clock pins off the port nets here and give each macro a buffer of its

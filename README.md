@@ -129,9 +129,10 @@ Open:
   same database:
   - spare reach, 17.59 um at (266.2, 78.0) against 15 um: the placed database passed
     (13.89 um), and the clock stage's legalisations moved spare cells of six groups near the
-    north edge by up to 16.0 um. Since commit (this one's successor, see git log) the clock
-    stage locks every spare cell first; that change makes every stage from the clock tree
-    run again.
+    north edge by up to 16.0 um. The clock stage now locks every spare cell before its
+    first legalisation (trial t5: 13.89 um on its clock-tree database, as on the placed
+    one); that change makes every stage from the clock tree run again, so no final database
+    shows it yet.
   - `clk` port skew, 33.6 ps at SS and 37.5 ps at FF against 30 ps: the clock stage's port
     leaves reached 19.4 ps on placement estimates, the global-route estimate read 32.8 ps at
     SS, and the latest registers are those of the port leaf `clkbuf_port_54`, under the
