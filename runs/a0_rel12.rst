@@ -418,6 +418,39 @@ Causes, as read from the stage databases:
   before routing (trial t1). How much of the 33.6 / 37.5 ps the sizing adds was not
   measured.
 
+A1 of run rel12b
+----------------
+
+The same ``make signoff`` went on to A1 on that A0 database. ``eco/a1_eco.tcl`` chose spare
+groups 247 and 246 for the credit change and 248 for the data-loss change and rewired 19
+nets; its extraction read setup +4.3 ps and hold +3.7 ps, as A0. Then::
+
+    SIGNOFF PASS bizerte_vjr_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS eco-gates: a1_credit uses 2 spare gates, limit 30 (spare_246_mux, spare_247_mux)
+    PASS eco-gates: a1_dlp uses 2 spare gates, limit 30 (spare_248_nand, spare_248_nor)
+    PASS gds-compare: differences only on routing layers (M2, M3, M4, M5), no cell changed or moved
+
+with A1's figures equal to A0's (setup +4.3 ps, hold +3.7 ps, 114.03 mW, 49,130 timed
+endpoints). The project's checks on A1's database failed the same three targets as A0's,
+with the same figures (spare reach 17.59 um, ``clk`` port skew 33.6 / 37.5 ps, clock slew
+73.0 ps at ``clkbuf_port_54/A``), and passed the rest. The run ended with::
+
+    FAIL signoff: a0-checks a1-own-checks
+
+The global-route gate and ``a1-checks`` passed. Views and hand-off folders were not written,
+since the run is not signed off.
+
+``runs/layout_rel12b_final_cells.png`` shows the cells of rel12b's A0 final database by
+unit, drawn by ``flow/lib/cell_boxes.tcl`` and ``flow/lib/picture.py`` (the commands of
+``make bvjr-picture``, run by hand on that database). It is the layout that failed the
+three project checks above, not a signed-off one.
+
+After the run, the clone was moved to commit 83b0977 (below) and ``make bvjr-picture`` was
+started there. Its content stamps ran the changed clock stage again in rel12b's build folder,
+which replaced that folder's ``6_cts.odb``, and it was stopped in the global-route stage
+before saving anything more. The databases from ``7_grt.odb`` to the final ones are the run's
+own; the clock-stage figures of rel12b above were read before that.
+
 Trial t5
 --------
 

@@ -18,10 +18,11 @@ FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10` in a clean clone with th
 beside it, `runs/a0_rel12.rst`), began at commit 44914c1 and was moved by fast-forwards to
 commits 1286768 and 64b20b5, each changing no input of the stages that it kept. At commit
 64b20b5 the sign-off command gave SIGNOFF PASS for A0 (setup +4.3 ps at SS, hold +3.7 ps at
-FF), but three of the project's checks failed on that database: spare reach (17.59 um
-against 15), the `clk` port skew (33.6 ps at SS and 37.5 ps at FF against 30) and the clock
-slew (73.0 ps at one clock buffer input against the SDC's 60 ps). A0 is therefore not signed
-off, and the layout has to be made again from the clock stage (Open, below). The cells of
+FF) and for A1, but three of the project's checks failed on both databases: spare reach
+(17.59 um against 15), the `clk` port skew (33.6 ps at SS and 37.5 ps at FF against 30) and
+the clock slew (73.0 ps at one clock buffer input against the SDC's 60 ps). Neither revision
+is therefore signed off, and the layout has to be made again from the clock stage (Open,
+below). The cells of
 run rel12a's routed database are in `runs/layout_rel12a_route_cells.png`.
 
 The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
@@ -142,8 +143,11 @@ Open:
     steps loaded its own input net (121.5 um of wire from a BUFx12), and its slew at its
     loads went 55.5, 59.1, 60.6 and 73.0 ps over the passes. The ECO passes still size
     drivers of clock buffers, which they no longer move; not mended.
-  A1's build, sign-off and checks on this A0 database follow in the same run; their results
-  are in the record where the run reached them.
+  The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
+  the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
+  failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
+  a0-checks a1-own-checks`, and no views or hand-off folders were written. The cells of
+  rel12b's final database are in `runs/layout_rel12b_final_cells.png`.
 - The last ECO stage took 1 h 41 min in run rel12b, nearly all in the route of 39 nets;
   pass 3's route had stalled at 19 markers around x 263 to 268 um, y 59 to 63 um, and the
   last ECO's route needed the router's rip-up rounds to reach none.
@@ -178,7 +182,9 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 1ddcaa4 (the ECO change of trial t3 and the longer
+CI (`.ci/run`) passed on commit 83b0977 (the last ECO stage with repeaters, the crossing
+entry and the spare cells locked at the clock stage) from a clean clone with an empty HOME in
+21 minutes. It passed on commit 1ddcaa4 (the ECO change of trial t3 and the longer
 `policy_cut`) from a clean clone with an empty HOME in 20 minutes, beside run rel12b's ECO
 pass 1. It passed on commit b574151 in 27 minutes, beside run rel12b's first stages and
 trial t2, and on commit 16038b8 (the mended RTL, its bench runs, `check-timed` and the A1
