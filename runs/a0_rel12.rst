@@ -468,6 +468,14 @@ SS and hold -0.0 ps at FF on placement estimates (rel12b: +0.3 and +0.6 ps), and
 groups 19.3 ps at SS and 17.2 ps at FF at most from the mean (rel12b: 19.4 and 17.2 ps).
 The stages after the clock tree were not run on it.
 
+On rel12b's final database with its SPEF, timed by hand with the flow's
+``register_insertion_delays`` and grouped by leaf (the check's mean of all registers,
+494.5 ps at SS and 301.5 ps at FF), the five registers of the port leaf ``clkbuf_port_54`` sit +33.3 ps at SS
+and +37.4 ps at FF from the mean, and the registers of every other port leaf between -24.8
+and +11.9 ps at SS. The late end of both port skew figures is that one leaf, under the
+branch buffer that the passes stepped up. The early end at SS, ``mal_disp_data[45]``
+(-33.6 ps), is on none of the clock stage's port leaves.
+
 The port skew and the clock slew are not mended. Both come from the clock tree as routed:
 the port leaves are balanced on placement estimates (19.4 ps at SS), which the global-route
 estimate already read as 32.8 ps, and the ECO passes size drivers of clock buffers, which
