@@ -22,8 +22,7 @@ FF) and for A1, but three of the project's checks failed on both databases: spar
 (17.59 um against 15), the `clk` port skew (33.6 ps at SS and 37.5 ps at FF against 30) and
 the clock slew (73.0 ps at one clock buffer input against the SDC's 60 ps). Neither revision
 is therefore signed off, and the layout has to be made again from the clock stage (Open,
-below). The cells of
-run rel12a's routed database are in `runs/layout_rel12a_route_cells.png`.
+below). The cells of rel12b's final database are in `runs/layout_rel12b_final_cells.png`.
 
 The table gives the figures of the last signed-off layout, run rel11b on the RTL and flow of
 commit 0a0d024, before those changes: SIGNOFF PASS for `bizerte_vjr` (28 checks with the
@@ -125,7 +124,7 @@ revisions with run pass5f (hold +1.9 ps at FF, port skew 31.9 ps at SS on the pr
 check, the global-route gate missed).
 
 Open:
-- A0 of the present RTL is not signed off. Run rel12b (`runs/a0_rel12.rst`) at commit
+- Neither revision of the present RTL is signed off. Run rel12b (`runs/a0_rel12.rst`) at commit
   64b20b5 gave SIGNOFF PASS from the sign-off command and failed three project checks on the
   same database:
   - spare reach, 17.59 um at (266.2, 78.0) against 15 um: the placed database passed
@@ -136,9 +135,10 @@ Open:
     shows it yet.
   - `clk` port skew, 33.6 ps at SS and 37.5 ps at FF against 30 ps: the clock stage's port
     leaves reached 19.4 ps on placement estimates, the global-route estimate read 32.8 ps at
-    SS, and the latest registers are those of the port leaf `clkbuf_port_54`, under the
-    branch buffer that passes 2 and 3 stepped from BUFx12 to BUFx24. The port leaves are
-    balanced on placement estimates only; not mended.
+    SS. The late end (+33.3 ps at SS, +37.4 ps at FF) is the five registers of the port
+    leaf `clkbuf_port_54`, under the branch buffer that passes 2 and 3 stepped from BUFx12
+    to BUFx24; the early end at SS, `mal_disp_data[45]` (-33.6 ps), is on no port leaf.
+    The port leaves are balanced on placement estimates only; not mended.
   - clock slew, 73.0 ps at `clkbuf_port_54/A` against 60 ps: the same branch buffer's
     steps loaded its own input net (121.5 um of wire from a BUFx12), and its slew at its
     loads went 55.5, 59.1, 60.6 and 73.0 ps over the passes. The ECO passes still size
@@ -146,8 +146,7 @@ Open:
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
   failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
-  a0-checks a1-own-checks`, and no views or hand-off folders were written. The cells of
-  rel12b's final database are in `runs/layout_rel12b_final_cells.png`.
+  a0-checks a1-own-checks`, and no views or hand-off folders were written.
 - The last ECO stage took 1 h 41 min in run rel12b, nearly all in the route of 39 nets;
   pass 3's route had stalled at 19 markers around x 263 to 268 um, y 59 to 63 um, and the
   last ECO's route needed the router's rip-up rounds to reach none.
