@@ -407,16 +407,19 @@ Causes, as read from the stage databases:
   ``spare_223_nand`` 12.0 um). The ECO stages lock every cell that they do not change, and
   moved no spare cell. In run rel11b the check passed on the final database (14.14 um).
 - Clock slew and port skew. ``clkbuf_5_19__f_clk_regs`` drives eight clock buffers, among
-  them the port leaf ``clkbuf_port_54`` 48 um east of it, over 104 to 112 um of wire. ECO
-  pass 1 left it as it was (it drives clock buffers, commit 3342665), and the clock-driver
-  sizing of passes 2 and 3 stepped it from BUFx12 to BUFx16f and then BUFx24. The slew at
-  its loads went 55.5 ps (pass 1's start), 59.1 (after pass 1), 60.6 (after pass 2) and
-  73.0 ps (after pass 3): the larger cell loads its own input net, 121.5 um of wire from a
-  BUFx12, and the wire to ``clkbuf_port_54`` is what sets the slew at its far load. The
-  registers of that port leaf are the latest port registers (``u_vrd_dlp.pin_payload[16]``,
-  527.9 ps at SS). The global-route estimate of the port skew was already 32.8 ps at SS
-  before routing (trial t1). How much of the 33.6 / 37.5 ps the sizing adds was not
-  measured.
+  them the port leaf ``clkbuf_port_54`` 48 um east of it. ECO pass 1 left it as it was (it
+  drives clock buffers, commit 3342665), and the clock-driver sizing of passes 2 and 3
+  stepped it from BUFx12 to BUFx16f and then BUFx24. The slew at its loads went 55.5 ps
+  (pass 1's start), 59.1 (after pass 1), 60.6 (after pass 2) and 73.0 ps (after pass 3).
+  Each step changes the cell's pins, so its output net was routed again: 104.4 um (101.2 um
+  of it on M4 and M5) with 61 vias after the detailed route, 105.7 um after pass 2, and 111.5 um after
+  pass 3 with 27.2 um on M2, 14.4 um on M3 and 156 vias. On the final database with its
+  SPEF, that cell as BUFx24, BUFx16f, BUFx12f and BUFx12 gives 73.0, 74.8, 78.0 and 79.5 ps
+  at ``clkbuf_port_54/A`` at SS and a capture clock of 527.9, 524.3, 523.5 and 531.9 ps at
+  ``u_vrd_dlp.pin_payload[16]``: on those wires the size changes little, and pass 3's
+  reroute of the net is what sets the slew. The registers of that port leaf are the latest
+  port registers. The global-route estimate of the port skew was already 32.8 ps at SS
+  before routing (trial t1).
 
 A1 of run rel12b
 ----------------
@@ -472,11 +475,11 @@ On rel12b's final database with its SPEF, timed by hand with the flow's
 ``register_insertion_delays`` and grouped by leaf (the check's mean of all registers,
 494.5 ps at SS and 301.5 ps at FF), the five registers of the port leaf ``clkbuf_port_54`` sit +33.3 ps at SS
 and +37.4 ps at FF from the mean, and the registers of every other port leaf between -24.8
-and +11.9 ps at SS. The late end of both port skew figures is that one leaf, under the
-branch buffer that the passes stepped up. The early end at SS, ``mal_disp_data[45]``
+and +11.9 ps at SS. The late end of both port skew figures is that one leaf, behind the
+branch net that pass 3 routed again. The early end at SS, ``mal_disp_data[45]``
 (-33.6 ps), is on none of the clock stage's port leaves.
 
 The port skew and the clock slew are not mended. Both come from the clock tree as routed:
 the port leaves are balanced on placement estimates (19.4 ps at SS), which the global-route
-estimate already read as 32.8 ps, and the ECO passes size drivers of clock buffers, which
-they no longer move.
+estimate already read as 32.8 ps, and the ECO passes' reroutes of a branch clock net, here
+after a driver step, can put it on the lower layers.

@@ -136,13 +136,15 @@ Open:
   - `clk` port skew, 33.6 ps at SS and 37.5 ps at FF against 30 ps: the clock stage's port
     leaves reached 19.4 ps on placement estimates, the global-route estimate read 32.8 ps at
     SS. The late end (+33.3 ps at SS, +37.4 ps at FF) is the five registers of the port
-    leaf `clkbuf_port_54`, under the branch buffer that passes 2 and 3 stepped from BUFx12
-    to BUFx24; the early end at SS, `mal_disp_data[45]` (-33.6 ps), is on no port leaf.
+    leaf `clkbuf_port_54`, behind the branch clock net that pass 3 routed again (next
+    item); the early end at SS, `mal_disp_data[45]` (-33.6 ps), is on no port leaf.
     The port leaves are balanced on placement estimates only; not mended.
-  - clock slew, 73.0 ps at `clkbuf_port_54/A` against 60 ps: the same branch buffer's
-    steps loaded its own input net (121.5 um of wire from a BUFx12), and its slew at its
-    loads went 55.5, 59.1, 60.6 and 73.0 ps over the passes. The ECO passes still size
-    drivers of clock buffers, which they no longer move; not mended.
+  - clock slew, 73.0 ps at `clkbuf_port_54/A` against 60 ps: passes 2 and 3 stepped the
+    branch buffer above that leaf from BUFx12 to BUFx24, and each step routed its output
+    net again; after pass 3 it ran 111.5 um with 27.2 um on M2 and 156 vias, where the
+    detailed route had 104.4 um, 101.2 um of it on M4 and M5. On those final wires the buffer's size moves
+    the slew little (79.5 ps as BUFx12, 73.0 ps as BUFx24). The ECO passes still size and
+    reroute drivers of clock buffers, which they no longer move; not mended.
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
   failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
