@@ -454,6 +454,12 @@ which replaced that folder's ``6_cts.odb``, and it was stopped in the global-rou
 before saving anything more. The databases from ``7_grt.odb`` to the final ones are the run's
 own; the clock-stage figures of rel12b above were read before that.
 
+``duplicates --change --base 51d81bc`` pairs the new last ECO stage's step dispatch, route
+and report steps with those of ``flow/bizerte_vjr/eco.tcl``. They were kept apart so that
+commit 64b20b5 changed no input of the ECO passes; a shared procedure in the ECO library is
+left for a change that reruns the passes anyway. The ECO passes' slew step itself, which
+steps a driver up before it splits its net, is not changed.
+
 Trial t5
 --------
 
