@@ -126,7 +126,7 @@ check, the global-route gate missed).
 Open:
 - Neither revision of the present RTL is signed off. Run rel12b (`runs/a0_rel12.rst`) at commit
   64b20b5 gave SIGNOFF PASS from the sign-off command and failed three project checks on the
-  same database:
+  same database (pending rows spare_reach, port_skew_clk and clock_slew):
   - spare reach, 17.59 um at (266.2, 78.0) against 15 um: the placed database passed
     (13.89 um), and the clock stage's legalisations moved spare cells of six groups near the
     north edge by up to 16.0 um. The clock stage now locks every spare cell before its
