@@ -183,10 +183,11 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 7581835 (records of run rel12b) from a clean clone with an
-empty HOME in 20 minutes, and on commit 83b0977 (the last ECO stage with repeaters, the
-crossing entry and the spare cells locked at the clock stage) in 21 minutes; the commits
-after 7581835 change the README and run records only. It passed on commit 1ddcaa4 (the ECO change of trial t3 and the longer
+CI (`.ci/run`) passed on commit f9485c4 (records of run rel12b and its pending rows) from a
+clean clone with an empty HOME in 18 minutes, on commit 7581835 in 20 minutes, and on commit
+83b0977 (the last ECO stage with repeaters, the
+crossing entry and the spare cells locked at the clock stage) in 21 minutes; the commit
+after f9485c4 changes this paragraph only. It passed on commit 1ddcaa4 (the ECO change of trial t3 and the longer
 `policy_cut`) from a clean clone with an empty HOME in 20 minutes, beside run rel12b's ECO
 pass 1. It passed on commit b574151 in 27 minutes, beside run rel12b's first stages and
 trial t2, and on commit 16038b8 (the mended RTL, its bench runs, `check-timed` and the A1
