@@ -32,8 +32,8 @@ $(BVJR)/6_cts.odb: $(BVJR)/6_cts.inputs
 
 # Global route and repair on its parasitics
 $(BVJR)/7_grt.inputs: $(BVJR)/6_cts.odb FORCE
-	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl flow/lib/port_groups.tcl eco/a1_eco.tcl flow/lib/eco.tcl \
-	  constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
+	@$(STAMP) $@ $(BVJR)/6_cts.odb flow/bizerte_vjr/grt.tcl flow/lib/port_groups.tcl flow/lib/clock_balance.tcl \
+	  eco/a1_eco.tcl flow/lib/eco.tcl constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/7_grt.odb: $(BVJR)/7_grt.inputs
 	$(RUN_STAGE) grt $(BVJR)/7_grt.log $(ROUTE_OPENROAD) flow/bizerte_vjr/grt.tcl

@@ -35,6 +35,41 @@ estimate_parasitics -global_routing
 read_sdc $func_sdc
 report_stage_timing $build_dir/7_grt_pre_repair.rpt
 
+# Clock tree on the global routes
+# The clock stage sizes the tree and hangs the port register leaves on placement estimates,
+# and the routes read otherwise: on run rel12b's clock-tree database two branch nets read 63.8
+# and 72.3 ps at SS at their loads, and the port registers spread from -24.2 to +29.3 ps about
+# the mean at SS, the late end on port leaves hung on the latest branch. That branch net's
+# rerouting in the ECO passes then took its far load to 73.0 ps, and the registers below it to
+# +33.3 ps at SS and +37.4 ps at FF. Here drivers over the target step up and the farthest
+# leaf buffers of nets still over it try other branch nets of their level nearby; then port
+# leaves more than $port_skew_aim ps from the mean at SS or FF try the same, twice, and those
+# still early get a buffer ahead of them. Each try is judged on its own incremental route
+# (flow/lib/clock_balance.tcl, report 7_grt_clock.rpt). The target stands below the SDC's
+# 60 ps for the detailed route.
+source flow/lib/eco.tcl
+source flow/lib/port_groups.tcl
+source flow/lib/clock_balance.tcl
+set clock_grt_slew_target 55.0
+set port_skew_aim 12.0
+set clock_move_reach 30.0
+set clock_move_tries 4
+# A leaf buffer moved for slew keeps its input's arrival within this many ps
+set clock_move_shift 8.0
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+lassign [balance_clock_tree $build_dir/7_grt_clock.rpt $build_dir/7_congestion_clock.rpt clk $clock_grt_slew_target \
+  $port_skew_aim $clock_move_reach $clock_move_tries $clock_move_shift $clock_delay_buffer] clock_slow clock_port_offset
+set clock_overflow_gcells 0
+if {[file exists $build_dir/7_congestion_clock.rpt]} {
+  set report [open $build_dir/7_congestion_clock.rpt]
+  set clock_overflow_gcells [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
+read_sdc $func_sdc
+puts [format "clock tree on the global routes: %d nets over %.1f ps at SS, port registers at most %.1f ps from the mean, %d gcells with overflow" \
+  [dict size $clock_slow] $clock_grt_slew_target $clock_port_offset $clock_overflow_gcells]
+report_stage_timing $build_dir/7_grt_clock_timing.rpt
+
 # Repair on the global routes
 # In run drt-trial one round reached +0.2 ps, and legalising and rerouting its changes then
 # cost the pick loop 40 ps. A second round repairs on the rerouted nets. Each round routes
@@ -112,7 +147,6 @@ puts [format "after the last hold round: hold %.1f ps at FF in shift" [worst_sla
 estimate_parasitics -global_routing
 read_sdc $func_sdc
 report_stage_timing $build_dir/7_grt_timing.rpt
-source flow/lib/port_groups.tcl
 report_port_groups $build_dir/7_grt_ports.rpt
 report_port_group_skew $build_dir/7_grt_port_skew.rpt
 report_design_area
@@ -186,7 +220,21 @@ set setup [worst_slack -max -scene ss]
 set hold [worst_slack -min -scene ff]
 set notes [list [format "repair setup margin %.1f ps (BVJR_GRT_SETUP_MARGIN), setup %.1f ps at SS, hold %.1f ps at FF" \
   $setup_margin_ps $setup $hold]]
+lappend notes [format "clock tree after its balance: %d nets over %.1f ps at SS, port registers at most %.1f ps from the mean at SS or FF, %d gcells with overflow" \
+  [dict size $clock_slow] $clock_grt_slew_target $clock_port_offset $clock_overflow_gcells]
 set misses {}
+# The SDC's 60 ps clock transition and the 30 ps port skew, on the global routes
+set clock_slew_floor 60.0
+set port_skew_floor 30.0
+dict for {name slew} $clock_slow {
+  if {$slew > $clock_slew_floor} { lappend misses [format "clock net %s at %.1f ps at SS, over %.1f ps" $name $slew $clock_slew_floor] }
+}
+if {$clock_port_offset > $port_skew_floor} {
+  lappend misses [format "port registers %.1f ps from the mean clock arrival, over %.1f ps" $clock_port_offset $port_skew_floor]
+}
+if {$clock_overflow_gcells > 0} {
+  lappend misses "$clock_overflow_gcells gcells with overflow after the clock balance"
+}
 if {$route_adjustment < $grt_layer_adjustment} {
   lappend misses [format "global route at adjustment %.2f, not the platform's %.2f (%d gcells with overflow at %.2f)" \
     $route_adjustment $grt_layer_adjustment $overflow_gcells $route_adjustment]

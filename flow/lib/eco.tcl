@@ -579,7 +579,13 @@ proc far_clock_buffers {target off_limit} {
   return $moves
 }
 
-# Clock drivers of the tree whose loads see more than target at SS step up one size
+# Clock drivers of the tree whose loads see more than target at SS step up one size. A driver
+# of other clock buffers is left as it is: a new master changes its pins, so its nets lose
+# their wires and are routed again, and in run rel12b passes 2 and 3 stepped the branch driver
+# clkbuf_5_19__f_clk_regs from BUFx12 to BUFx24, whose rerouted net (111.5 um, 27.2 um of it
+# on M2) took its far load from 55.5 to 73.0 ps at SS; on the final wires the size itself
+# made 6.5 ps of difference. Branch nets are mended on the global routes
+# (flow/lib/clock_balance.tcl).
 set clock_steps {BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx4f BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10
   BUFx10 BUFx12 BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5}
 proc size_clock_drivers {target} {
@@ -592,6 +598,14 @@ proc size_clock_drivers {target} {
     if {![dict exists $clock_steps $size]} continue
     set worst [net_load_slew [$output getNet] ss]
     if {$worst <= $target} continue
+    set branch 0
+    foreach load [load_iterms [$output getNet]] {
+      if {![is_register_clock $load]} { set branch 1 }
+    }
+    if {$branch} {
+      puts [format "%s: %.1f ps at its loads, left as it is (it drives clock buffers or gates)" [$inst getName] $worst]
+      continue
+    }
     set master "[dict get $clock_steps $size]$flavour"
     puts [format "%s: %.1f ps at its loads, now %s" [$inst getName] $worst $master]
     $inst swapMaster [[ord::get_db] findMaster $master]
