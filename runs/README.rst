@@ -438,6 +438,28 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 59,605 after synthesis
      - 53% (placement)
      - ``a0_rel12.rst``
+   * - cb1 to cb6
+     - 320
+     - trials: the first global route and the clock balance of commit 9100712's day on rel12b's clock-tree database (``a0_rel13.rst``)
+     - -52.1 before the balance; -43.6 to -80.3 after it (before repair)
+     - 
+     - -8.2 before the balance; -16.0 to -33.9 after it
+     - 
+     - 
+     - clk port registers 29.3 ps from the mean before, 16.1 to 28.5 ps after; 1 to 7 tree nets over 55 ps
+     - 
+     - ``a0_rel13.rst``
+   * - rel13
+     - 320
+     - clean clone of 1503331 to the clock tree (``6_cts.odb`` equal to rel12b's), moved by fast-forward to 9100712 and ``make signoff``; under way
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``a0_rel13.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose

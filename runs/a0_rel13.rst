@@ -1,0 +1,107 @@
+Run rel13: the clock tree balanced on the global routes
+=======================================================
+
+Run rel12b (``a0_rel12.rst``) got SIGNOFF PASS for both revisions and failed three project
+checks: spare reach, ``clk`` port skew and clock slew. Commit 83b0977 mended the first at the
+clock stage. Commit 9100712 takes on the other two, and run rel13 is the deciding run of
+that commit: ``make signoff FLOW_THREADS=8 ROUTE_THREADS=8 DETAIL_ROUTE_THREADS=10`` in a
+clean clone, with build/ linked to an empty folder and the lock folder beside the clone.
+
+Causes
+------
+
+Read on run rel12b's clock-tree database, which is byte for byte rel13's (same md5 sum of
+``6_cts.odb``; the clone ran ``make bvjr-cts`` at commit 1503331, whose inputs to that stage
+equal 9100712's, then was moved by fast-forward to 9100712 for ``make signoff``).
+
+* On the first global route the level-5 branch nets' loads read from 22.1 to 72.3 ps at SS:
+  ``clknet_5_17__leaf_clk_regs`` 72.3 ps with a BUFx24 driver and a load 76.5 um away,
+  ``clknet_5_19__leaf_clk_regs`` 63.8 ps with a BUFx12 and a load 48 um away. Seven tree
+  nets read over 55 ps. The clock stage sizes the tree on the platform's clock wire at
+  placement, which read them under its 58 ps target.
+* On the same routes the ``clk`` port registers spread from -24.2 to +29.3 ps about the mean
+  arrival of all registers at SS (-11.9 to +29.1 ps at FF). The late end is the port leaves
+  that the clock stage hung on ``clknet_5_19`` (``clkbuf_port_53`` +29.1 ps,
+  ``clkbuf_port_34`` +27.7 ps, two more leaves +23 ps), whose input arrived 459.7 ps at SS
+  against 436 to 452 ps for the other level-5 drivers. The clock stage judged those
+  branches on placement estimates.
+* In run rel12b the ECO passes stepped that branch's driver to BUFx24, and each step
+  rerouted its net; the far load then read 73.0 ps and the registers below it +33.3 ps at
+  SS and +37.4 ps at FF.
+
+Mends (commit 9100712)
+----------------------
+
+* ``flow/lib/clock_balance.tcl``, called by the global-route stage after its first route
+  and before repair: drivers over 55 ps at SS step up (BUFx12, BUFx16f, BUFx24); the two
+  farthest leaf buffers of branch nets still over it try the other branch nets of their
+  level and clock gate within 30 um, each keeping its input's arrival within 8 ps; drivers
+  step up again; port leaves more than 12 ps from the mean at SS or FF try the same
+  branches, twice; those still early get a BUFx4 ahead of their leaf buffer. Each try is
+  judged on its own incremental global route. New and resized cells are then legalised with
+  the rest locked, the block is routed afresh, and drivers over the target step up at most
+  twice more. The report is ``7_grt_clock.rpt``; the stage's gate now also misses on a clock
+  net over 60 ps, port registers over 30 ps from the mean or overflow after the balance.
+* ``flow/lib/eco.tcl``: the ECO passes no longer step up a driver of clock buffers or gates,
+  whose new pins cost its nets their wires.
+
+Trials cb1 to cb6
+-----------------
+
+Each ran the stage's first global route and the balance of its day on rel12b's clock-tree
+database, at 8 threads (6 for cb4), in a scratch folder. Start of every trial: port
+registers at most 29.3 ps from the mean, seven tree nets over 55 ps, setup -52.1 ps at SS and
+hold -8.2 ps at FF before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - balance
+     - port registers from the mean (ps)
+     - tree nets over 55 ps at SS
+     - setup / hold before repair (ps)
+   * - cb1
+     - sizing, port leaf moves (two a branch), moves of any far load for slew
+     - 17.9
+     - 1 (``clknet_5_26`` 61.0 ps); a branch buffer moved onto a CTS delay net
+     - -50.5 / -33.9
+   * - cb2
+     - as cb1, slew moves of leaf buffers only, within 8 ps of arrival, a last sizing
+     - 22.9 (the last sizing moved early leaves)
+     - 1 (``clknet_5_26`` 61.4 ps)
+     - -43.6 / -22.4
+   * - cb3
+     - slew first, port moves twice (one a branch), early leaves delayed, every cell legalised
+     - 21.7
+     - 4 (``clknet_3_7_0_pclk`` 66.7 ps, moved by the legalisation)
+     - -65.4 / -16.0
+   * - cb4
+     - as cb3, only new and resized cells legalised
+     - 17.7 before the delays, 28.5 after the legalisation and its incremental route
+       (two leaves under the resized ``clkbuf_5_16`` at +27.4 and +28.5 ps)
+     - 1 (``clknet_5_6`` 61.8 ps)
+     - -58.3 / -29.6
+   * - cb5
+     - cells legalised around the tree after each sizing
+     - 41.6 after the slew moves; stopped there
+     - 6
+     - not reached
+   * - cb6
+     - as cb4 without legalisation between the steps; at the end new and resized cells
+       legalised and the block routed afresh
+     - 16.1 before the new route, 22.6 after it
+     - 2 before the new route, 7 after it (``clknet_5_18`` 70.7 ps, ``clknet_3_7_0_pclk`` 66.9 ps)
+     - -80.3 / -25.8
+
+Each incremental route and each new route moved tree nets that no step had touched by up to
+about 10 ps, so a state judged on one route reads otherwise on the next. Commit 9100712 is
+cb6 with up to two more sizing rounds after the new route; those rounds were not trialled
+alone, and rel13's stage log and ``7_grt_clock.rpt`` are their first record.
+
+Run rel13
+---------
+
+Started at 23:27 from the clock-tree database; the global-route stage, detailed route and
+the ECO passes follow. This record is written while the run is under way; its results go
+here and in the runs table when they stand.

@@ -58,7 +58,7 @@ RTL freeze: the RTL was frozen at commit 9a999cb. Later RTL changes need a reaso
 report, a review or a failing test, named in the commit. Commit ec8a14c changed the credit
 unit for finding G2 and the A1 rehearsal of run pass1.
 
-Commits a21ac83 to 64b20b5 mend nine faults, each shown by a test, a check or a run that failed before:
+Commits a21ac83 to 9100712 mend eleven faults, each shown by a test, a check or a run that failed before:
 - A policy access cut by an APB reset in its setup phase took its fields from the bus a
   cycle later, with `psel` low, and could write another slave's data into another entry.
   The APB side now takes the fields in the transfer's first cycle and drops an access whose
@@ -91,6 +91,12 @@ Commits a21ac83 to 64b20b5 mend nine faults, each shown by a test, a check or a 
 - The sign-off configuration's settings crossing named `u_stats.quiet_copy`, which commit
   a21ac83 had replaced by `u_stats.quiet_length` (sign-off `crossings`: 16 unlisted).
   Mended at commit 64b20b5.
+- The clock stage's legalisations moved spare cells (spare reach 17.59 um in run rel12b);
+  since commit 83b0977 it locks them first. The clock tree was sized and its port leaves hung
+  on placement estimates, and the ECO passes rerouted branch nets whose drivers they
+  resized (port skew 33.6 / 37.5 ps and clock slew 73.0 ps in run rel12b); since commit
+  9100712 the global-route stage balances the tree on its routes and the passes leave those
+  drivers alone. Neither is yet shown on a final database (run rel13).
 
 Run rel11b signed off both revisions on the RTL and flow of commit 0a0d024
 (`runs/a0_rel11.rst`). That flow stands here unchanged apart from the shift-mode sessions
@@ -138,13 +144,22 @@ Open:
     SS. The late end (+33.3 ps at SS, +37.4 ps at FF) is the five registers of the port
     leaf `clkbuf_port_54`, behind the branch clock net that pass 3 routed again (next
     item); the early end at SS, `mal_disp_data[45]` (-33.6 ps), is on no port leaf.
-    The port leaves are balanced on placement estimates only; not mended.
   - clock slew, 73.0 ps at `clkbuf_port_54/A` against 60 ps: passes 2 and 3 stepped the
     branch buffer above that leaf from BUFx12 to BUFx24, and each step routed its output
     net again; after pass 3 it ran 111.5 um with 27.2 um on M2 and 156 vias, where the
-    detailed route had 104.4 um, 101.2 um of it on M4 and M5. On those final wires the buffer's size moves
-    the slew little (79.5 ps as BUFx12, 73.0 ps as BUFx24). The ECO passes still size and
-    reroute drivers of clock buffers, which they no longer move; not mended.
+    detailed route had 104.4 um, 101.2 um of it on M4 and M5. On those final wires the
+    buffer's size moves the slew little (79.5 ps as BUFx12, 73.0 ps as BUFx24).
+  Commit 9100712 mends the last two where they start (`runs/a0_rel13.rst`): the global-route
+  stage balances the clock tree on its routes before repair (`flow/lib/clock_balance.tcl`:
+  drivers step up, far leaf buffers and port leaves more than 12 ps off try other branch
+  nets nearby, early port leaves get a buffer ahead, each try judged on its own incremental
+  route, then a new global route and a last sizing), and the ECO passes no longer resize
+  drivers of clock buffers. On rel12b's clock-tree database the first global route read the
+  port registers 29.3 ps from the mean and seven tree nets over 55 ps (up to 72.3 ps);
+  trials cb1 to cb6 of the balance read 16.1 to 28.5 ps and one to seven nets over 55 ps,
+  since each new route moves tree nets that no step touched by up to about 10 ps. Run
+  rel13 at commit 9100712 decides all three items; it was started and is under way, and no
+  final database of it exists yet.
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
   failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
@@ -173,6 +188,12 @@ Open:
   rel11b at commit 56c4797). By the sign-off tool's notes the router moves FIXED wires too,
   and holding them needs the held nets made special in a separate session from the DEF; that
   was not tried.
+- The clock balance at global route judges each try on an incremental global route, and
+  each incremental or new route moved tree nets that no step touched by up to about 10 ps
+  at their loads or registers (trials cb1 to cb6), so its aim of 12 ps and target of 55 ps
+  leave that much room and no more. `flow/lib/clock_balance.tcl`'s `pin_xy` repeats the
+  clock stage's `pin_location`; they stay apart so that the clock stage's inputs, and its
+  database, stayed as they were.
 - The A1 ECO script (`eco/a1_eco.tcl`) has no off-access step, since it is an input of the
   global-route stage; its route relies on the library's DRT-1231 retry.
 - The global-route stage repeats on one machine, whichever command starts it, and differs
