@@ -102,6 +102,19 @@ alone, and rel13's stage log and ``7_grt_clock.rpt`` are their first record.
 Run rel13
 ---------
 
-Started at 23:27 from the clock-tree database; the global-route stage, detailed route and
-the ECO passes follow. This record is written while the run is under way; its results go
-here and in the runs table when they stand.
+Started at 23:27 on the clock-tree database. The global-route stage's first route had no
+overflow, and its balance (``7_grt_clock.rpt``) repeated trial cb6 step for step up to the new
+global route (port registers 22.6 ps from the mean, seven tree nets over 55 ps); the two
+sizing rounds after it stepped up seven drivers and then one, and left the port registers
+20.8 ps from the mean at SS or FF, two tree nets over 55 ps (``clknet_5_6__leaf_clk_regs``
+56.2 ps, ``clknet_3_7_0_pclk`` 58.3 ps), none over 60 ps, and one gcell with overflow on the
+last incremental route. Setup read -83.2 ps at SS and hold -18.1 ps at FF before repair.
+
+The stage then stopped in its first ``repair_design`` with ``[ERROR EST-0104] inconsistent
+parasitics state`` (``grt.tcl`` line 94), so ``make signoff`` ended there; no later stage
+ran. Not yet diagnosed. A candidate cause, not checked: the balance destroys the delay
+buffers and nets that it takes out again (five in this run) after parasitics were estimated
+on them, and the OpenROAD issue "EST: Reusing sta::Net* with annotated parasitic network
+after undoing buffer insertion then inserting new buffer" describes a stale parasitic network
+left on a recycled net in that case. The run's folder keeps its databases up to the clock
+tree and the stage log.

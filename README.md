@@ -158,8 +158,11 @@ Open:
   port registers 29.3 ps from the mean and seven tree nets over 55 ps (up to 72.3 ps);
   trials cb1 to cb6 of the balance read 16.1 to 28.5 ps and one to seven nets over 55 ps,
   since each new route moves tree nets that no step touched by up to about 10 ps. Run
-  rel13 at commit 9100712 decides all three items; it was started and is under way, and no
-  final database of it exists yet.
+  rel13 at commit 9100712 ran the balance (port registers 20.8 ps from the mean, two tree
+  nets over 55 ps and none over 60 ps on the global routes), and the global-route stage
+  then stopped in its first `repair_design` with `EST-0104` (inconsistent parasitics
+  state), not yet diagnosed. **Since commit 9100712 `make signoff` stops there**; no final
+  database of that commit exists, and all three items stay open.
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
   failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
@@ -204,7 +207,10 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit f9485c4 (records of run rel12b and its pending rows) from a
+CI (`.ci/run`) passed on commit 9100712 (the clock balance and the ECO change) from a clean
+clone with an empty HOME in 14 minutes, beside run rel13's global-route stage; the commits
+after it change records only. CI stops at placement, so it does not reach the global-route
+stage that fails. It passed on commit f9485c4 (records of run rel12b and its pending rows) from a
 clean clone with an empty HOME in 18 minutes, on commit 7581835 in 20 minutes, and on commit
 83b0977 (the last ECO stage with repeaters, the
 crossing entry and the spare cells locked at the clock stage) in 21 minutes; the commit
