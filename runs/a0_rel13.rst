@@ -112,9 +112,16 @@ last incremental route. Setup read -83.2 ps at SS and hold -18.1 ps at FF before
 
 The stage then stopped in its first ``repair_design`` with ``[ERROR EST-0104] inconsistent
 parasitics state`` (``grt.tcl`` line 94), so ``make signoff`` ended there; no later stage
-ran. Not yet diagnosed. A candidate cause, not checked: the balance destroys the delay
-buffers and nets that it takes out again (five in this run) after parasitics were estimated
-on them, and the OpenROAD issue "EST: Reusing sta::Net* with annotated parasitic network
-after undoing buffer insertion then inserting new buffer" describes a stale parasitic network
-left on a recycled net in that case. The run's folder keeps its databases up to the clock
-tree and the stage log.
+ran. The run's folder keeps its databases up to the clock tree and the stage log.
+
+Three short tests on the same clock-tree database, each the stage's first global route, one
+edit inside a ``global_route -start_incremental`` window closed by ``-end_incremental`` and
+``estimate_parasitics -global_routing``, then ``repair_design``, all stopped with EST-0104,
+and again after one more ``estimate_parasitics -global_routing``: a BUFx4 put ahead of
+``clkbuf_leaf_212_clk_regs``; the same buffer put in and taken out again; the driver of
+``clknet_5_19__leaf_clk_regs`` sized to BUFx16f and legalised with the rest locked. So any
+edit that the balance makes in such a window leaves the estimator in a state that the
+resizer refuses, and a new estimate does not clear it. The stage's own repair rounds edit
+inside such windows too, but only after ``repair_design``. Not yet mended; the next step is
+to end the session after the balance, save its database, and repair in a new session that
+opens it, as the ECO passes run each step in a session of its own.

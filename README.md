@@ -161,7 +161,8 @@ Open:
   rel13 at commit 9100712 ran the balance (port registers 20.8 ps from the mean, two tree
   nets over 55 ps and none over 60 ps on the global routes), and the global-route stage
   then stopped in its first `repair_design` with `EST-0104` (inconsistent parasitics
-  state), not yet diagnosed. **Since commit 9100712 `make signoff` stops there**; no final
+  state). Short tests reproduced it after any edit made in an incremental global-route
+  window, and a new estimate did not clear it (`runs/a0_rel13.rst`); not yet mended. **Since commit 9100712 `make signoff` stops there**; no final
   database of that commit exists, and all three items stay open.
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
