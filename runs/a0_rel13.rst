@@ -122,6 +122,8 @@ and again after one more ``estimate_parasitics -global_routing``: a BUFx4 put ah
 ``clknet_5_19__leaf_clk_regs`` sized to BUFx16f and legalised with the rest locked. So any
 edit that the balance makes in such a window leaves the estimator in a state that the
 resizer refuses, and a new estimate does not clear it. The stage's own repair rounds edit
-inside such windows too, but only after ``repair_design``. Not yet mended; the next step is
+inside such windows too, but only after ``repair_design``. A fourth test saved the third
+test's database after its edits, opened it in a new session, routed it globally, estimated
+and ran ``repair_design``, which passed. Not yet mended; the next step is
 to end the session after the balance, save its database, and repair in a new session that
 opens it, as the ECO passes run each step in a session of its own.
