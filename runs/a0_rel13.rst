@@ -112,7 +112,8 @@ last incremental route. Setup read -83.2 ps at SS and hold -18.1 ps at FF before
 
 The stage then stopped in its first ``repair_design`` with ``[ERROR EST-0104] inconsistent
 parasitics state`` (``grt.tcl`` line 94), so ``make signoff`` ended there; no later stage
-ran. The run's folder keeps its databases up to the clock tree and the stage log.
+ran. The run's folder keeps its databases up to the clock tree and the stage log; excerpts are in
+``reports/rel13.txt``. No layout picture was drawn, since no routed database exists.
 
 Three short tests on the same clock-tree database, each the stage's first global route, one
 edit inside a ``global_route -start_incremental`` window closed by ``-end_incremental`` and
