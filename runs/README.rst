@@ -451,11 +451,11 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel13.rst``
    * - rel13
      - 320
-     - clean clone of 1503331 to the clock tree (``6_cts.odb`` equal to rel12b's), moved by fast-forward to 9100712 and ``make signoff``; the global-route stage's clock balance ran, then its repair_design stopped with EST-0104
-     - -83.2 (after the balance, before repair)
-     - -8,400.3
-     - -18.1 (after the balance, before repair)
-     - 0 at 0.25 (first route); 1 gcell after the balance
+     - clean clone of 1503331 to the clock tree (``6_cts.odb`` equal to rel12b's), moved by fast-forward to 9100712 and ``make signoff``; the global-route stage's clock balance ran, then its repair_design stopped with EST-0104. Moved on to 877a17b (repair in a session of its own) and ``make signoff`` again: the global-route gate passed
+     - -83.2 (after the balance, before repair); +19.3 after repair at 877a17b
+     - -8,400.3; 0.0 at 877a17b
+     - -18.1 (after the balance, before repair); 0.0 after repair at 877a17b
+     - 0 at 0.25 (first route); 1 gcell after the balance; 8 after repair
      - 
      - 
      - 

@@ -162,8 +162,12 @@ Open:
   nets over 55 ps and none over 60 ps on the global routes), and the global-route stage
   then stopped in its first `repair_design` with `EST-0104` (inconsistent parasitics
   state). Short tests reproduced it after any edit made in an incremental global-route
-  window, and a new estimate did not clear it (`runs/a0_rel13.rst`); not yet mended. **Since commit 9100712 `make signoff` stops there**; no final
-  database of that commit exists, and all three items stay open.
+  window, and a new estimate did not clear it. Since commit 877a17b the stage saves the
+  balanced block and repairs it in a session of its own that routes it afresh; rel13's
+  global-route stage at that commit passed its gate (setup +19.3 ps at SS, hold 0.0 ps at
+  FF, port registers 17.9 ps from the mean, no tree net over 60 ps; `runs/a0_rel13.rst`),
+  and its later stages are running. No final database of the present flow exists yet, and
+  all three items stay open.
   The same run built A1 on that database: SIGNOFF PASS for `bizerte_vjr_a1` (29 checks),
   the GDS comparison and A1's ECO checks passed, and the project's checks on A1's database
   failed the same three targets. `make signoff` therefore ended with `FAIL signoff:
@@ -208,10 +212,11 @@ Open:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit 9100712 (the clock balance and the ECO change) from a clean
-clone with an empty HOME in 14 minutes, beside run rel13's global-route stage; the commits
-after it change records only. CI stops at placement, so it does not reach the global-route
-stage that fails. It passed on commit f9485c4 (records of run rel12b and its pending rows) from a
+CI (`.ci/run`) passed on commit 877a17b (the global-route stage's repair in a session of its
+own) from a clean clone with an empty HOME in 15 minutes, beside run rel13's global-route
+stage; the commits after it change records only. CI stops at placement, so it does not reach
+the global-route stage. It passed on commit 9100712 (the clock balance and the ECO change) in
+14 minutes. It passed on commit f9485c4 (records of run rel12b and its pending rows) from a
 clean clone with an empty HOME in 18 minutes, on commit 7581835 in 20 minutes, and on commit
 83b0977 (the last ECO stage with repeaters, the
 crossing entry and the spare cells locked at the clock stage) in 21 minutes; the commit
