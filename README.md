@@ -209,6 +209,12 @@ Open:
   of setup and -8.8 ps of hold on this machine, where run pass5 gave -19.7 and -12.1 ps from
   the same inputs and thread counts on another. The records of runs pass3 and pass5 do not
   name their processors or tool builds.
+- The clock stage does not always repeat exactly. A clean clone at commit 877a17b (CI's
+  folder, taken on to the clock tree with `ROUTE_THREADS=8`) gave the same synthesis netlist
+  and placed database as run rel13 but another `6_cts.odb`: its last detailed placement
+  mirrored 26,570 instances where rel13's mirrored 26,571 (HPWL 588,412.3 against 588,412.6
+  um), with the same stage inputs and thread count. Runs rel12b and rel13 had given the same
+  database. The cause is not found.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
