@@ -213,8 +213,10 @@ Open:
   folder, taken on to the clock tree with `ROUTE_THREADS=8`) gave the same synthesis netlist
   and placed database as run rel13 but another `6_cts.odb`: its last detailed placement
   mirrored 26,570 instances where rel13's mirrored 26,571 (HPWL 588,412.3 against 588,412.6
-  um), with the same stage inputs and thread count. Runs rel12b and rel13 had given the same
-  database. The cause is not found.
+  um), with the same stage inputs and thread count. The two databases differ in one cell's
+  orientation only (hold buffer `hold12753`, R0 against MY; every cell's master and place
+  equal, read by odb). Runs rel12b and rel13 had given the same database. The cause is not
+  found, and later stages of such a build may differ from rel13's.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
