@@ -215,8 +215,11 @@ Open:
   mirrored 26,570 instances where rel13's mirrored 26,571 (HPWL 588,412.3 against 588,412.6
   um), with the same stage inputs and thread count. The two databases differ in one cell's
   orientation only (hold buffer `hold12753`, R0 against MY; every cell's master and place
-  equal, read by odb). Runs rel12b and rel13 had given the same database. The cause is not
-  found, and later stages of such a build may differ from rel13's.
+  equal, read by odb). Runs rel12b and rel13 had given the same database. The step is the
+  detailed placer's mirroring, which OpenROAD's pull request "dpl: make optimize_mirroring
+  deterministic" (merged in June 2026) made deterministic; whether the OpenROAD 26Q2 build
+  here holds that change was not checked. Later stages of such a build may differ from
+  rel13's.
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
