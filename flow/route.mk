@@ -66,7 +66,7 @@ $(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
 # route of those nets and of the nets in pass 3's markers (flow/bizerte_vjr/eco_last.tcl)
 $(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_3.odb FORCE
 	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_drc.rpt $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl \
-	  flow/lib/eco_vt.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_off_access.py constraints/bizerte_vjr_func.sdc \
+	  flow/lib/eco_vt.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_off_access.py flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc \
 	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 
 $(BVJR)/8_eco_last.odb: $(BVJR)/8_eco_last.inputs

@@ -25,6 +25,7 @@ if {![info exists ::env(BVJR_ECO_STEP)]} {
 source flow/lib/openroad.tcl
 source flow/lib/eco.tcl
 source flow/lib/eco_vt.tcl
+source flow/lib/port_groups.tcl
 source flow/lib/eco_repeaters.tcl
 set clock_tree_built 1
 set step $::env(BVJR_ECO_STEP)
@@ -112,6 +113,14 @@ if {$setup < $last_setup_margin} {
     -max_utilization [expr {$max_repair_utilization * 100}]
   unset_dont_touch $hold_buffers
 }
+# Clock drivers over the clock slew target take their SLVT twin (flow/lib/eco_vt.tcl). In run
+# rel13 at commit 877a17b delaybuf_30_clk (BUFx12, LVT) drove its 14 leaf buffers at 60.9 ps
+# at SS after the detailed route, over the SDC's 60 ps; as SLVT it read 56.3 ps, and the
+# leaves' inputs 6.6 ps earlier at SS. Floors: setup at its margin here, hold at the 6 ps
+# that the block keeps, port registers at the 30 ps of the port skew target.
+set clock_swaps [swap_slow_clock_drivers $clock_slew_target clk {setup 3.0 hold 6.0 offset 30.0} [list $func_sdc $shift_sdc]]
+puts "last ECO: [llength $clock_swaps] clock drivers given their SLVT twin"
+
 # Only masters may change here, each for one of the same outline and pin shapes
 set swapped [vt_swaps $masters]
 puts [format "last ECO: %d cells swapped, setup %.1f ps at SS before, %.1f ps after" [llength $swapped] $setup [worst_slack -max -scene ss]]
