@@ -10,9 +10,17 @@ clean clone, with build/ linked to an empty folder and the lock folder beside th
 Causes
 ------
 
-Read on run rel12b's clock-tree database, which is byte for byte rel13's (same md5 sum of
-``6_cts.odb``; the clone ran ``make bvjr-cts`` at commit 1503331, whose inputs to that stage
-equal 9100712's, then was moved by fast-forward to 9100712 for ``make signoff``).
+Read on the clock-tree database in run rel12b's build folder, which is byte for byte rel13's
+(same md5 sum of ``6_cts.odb``; the clone ran ``make bvjr-cts`` at commit 1503331, whose
+inputs to that stage equal 9100712's, then was moved by fast-forward to 9100712 for ``make
+signoff``). That database is not the one that rel12b's own later stages were built on: after
+rel12b ended, ``make bvjr-picture`` at commit 83b0977 ran the changed clock stage again in
+rel12b's folder and replaced its ``6_cts.odb`` (``a0_rel12.rst``), so it holds the spare lock
+of 83b0977, as rel13's does. rel12b's spare reach of 17.59 um was read on its own clock-stage
+database before that. On rel13's detailed route (``8_route.odb``), ``make check-spares
+CHECK_ODB=...`` passed with the farthest point 13.89 um from a complete group and a spare
+share of 2.23%; that report was lost with the machine and the figure is carried here from
+the run's notes.
 
 * On the first global route the level-5 branch nets' loads read from 22.1 to 72.3 ps at SS:
   ``clknet_5_17__leaf_clk_regs`` 72.3 ps with a BUFx24 driver and a load 76.5 um away,
@@ -149,3 +157,29 @@ fast-forwarded, ``make signoff``, 8 threads), from the same clock-tree database,
 A trial of the same split from the same database in a scratch folder (its copy of the
 stage not yet committed) gave the same figures; its gate then also missed on the one gcell
 after the balance, which commit 877a17b writes down instead.
+
+Detailed route and ECO pass 1 of rel13
+--------------------------------------
+
+At commit 877a17b the detailed route took about 1 h 29 min at 10 threads and ended with no
+violation and no antenna marker. ECO pass 1 read at its start, on its own extraction::
+
+    pass 1 start: setup -58.4 ps at SS, hold -6.9 ps (func) and -6.9 ps (shift) at FF, 64 nets over the slew targets, 13 far clock sinks, 0 markers
+
+with one clock net over the slew target, ``delaynet_30_clk`` at 60.9 ps at SS (driver
+``delaybuf_30_clk``, a BUFx12 in LVT, 14 BUFx12 leaves). Its edit step put in 975 hold
+buffers and read setup +10.3 ps at SS and hold +8.0 ps at FF on the start's parasitics. Its
+route was in round 13 with 3 markers when the session ended, which stopped the run; the
+machine was then replaced, and rel13's build folder with it. No database after the detailed
+route, and no report of the pass, is kept.
+
+Commit d8b09da adds a step to the last ECO stage (``swap_slow_clock_drivers`` in
+``flow/lib/eco_vt.tcl``): a driver of clock buffers or gates whose net is over 55 ps at SS
+takes its SLVT twin, which has the same shapes, and the swap is taken back if the net's
+slew, setup, hold in either mode or the ``clk`` port registers' offset from the mean gets
+worse than before and than its floor (3 ps of setup, 6 ps of hold, 30 ps of offset). Run
+by hand on rel13's ``8_route.odb`` with pass 1's start extraction, it swapped
+``delaybuf_30_clk``: 60.9 to 56.3 ps at SS, setup unchanged at -58.4 ps, hold -6.9 to
+-5.9 ps, port registers 21.5 to 21.0 ps from the mean, in 241 s. Other drivers measured on
+the same net: RVT 69.0 ps, BUFx12f 58.5 ps, BUFx16f 53.2 ps (another footprint, so it would
+move wires). The step has not yet run inside ``make signoff``.
