@@ -451,7 +451,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel13.rst``
    * - rel13
      - 320
-     - clean clone of 1503331 to the clock tree (``6_cts.odb`` equal to rel12b's), moved by fast-forward to 9100712 and ``make signoff``; the global-route stage's clock balance ran, then its repair_design stopped with EST-0104. Moved on to 877a17b (repair in a session of its own) and ``make signoff`` again: the global-route gate passed
+     - clean clone of 1503331 to the clock tree (``6_cts.odb`` equal to the copy that commit 83b0977's clock stage wrote into rel12b's folder), moved by fast-forward to 9100712 and ``make signoff``; the global-route stage's clock balance ran, then its repair_design stopped with EST-0104. Moved on to 877a17b (repair in a session of its own) and ``make signoff`` again: the global-route gate passed, the detailed route ended with no violation, and the run was lost with its machine in ECO pass 1
      - -83.2 (after the balance, before repair); +19.3 after repair at 877a17b
      - -8,400.3; 0.0 at 877a17b
      - -18.1 (after the balance, before repair); 0.0 after repair at 877a17b
@@ -460,6 +460,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 
      - 
      - ``a0_rel13.rst``
+   * - rel14
+     - 320
+     - ``make signoff`` in a clean clone of d8b09da, from synthesis; running (stages reached in its record)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 59,605 after synthesis
+     - 
+     - ``a0_rel14.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose
