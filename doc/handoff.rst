@@ -37,14 +37,22 @@ file and a ``SOURCE`` file that names the commit. Each holds:
 State of the hand-off
 ---------------------
 
-The folders below are those of the RTL and flow of commit 0a0d024. The RTL changed at
-commit a21ac83 (the settings and policy crossings under resets), and the shift SDC at
-commit bf95c6e, since the old one left the registers behind clock gates untimed in the
-shift views. They are not a hand-off of the present RTL. Run rel12b, ``make signoff`` from
-a clean checkout of commit 44914c1, will give the folders that replace them; it has not
-finished.
+The folders below are those of the RTL and flow of commit 0a0d024 (run rel11b). They are
+not a hand-off of the present RTL, and neither revision of the present RTL is signed off.
+The RTL of commit a21ac83 and later mends three faults in the crossings between the APB side
+and the core under resets, two of which give wrong data: a policy write cut by an APB reset
+in its setup phase could write another slave's data into another entry, and an APB reset
+during the quarantine after a core reset changed its length. The RTL of these folders has
+all three. The shift SDC of commit bf95c6e times the registers behind the clock gates, which
+the old one, and so these folders' shift views, left untimed.
 
-A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared
+Of the present RTL, run rel12b (commit 64b20b5, ``runs/a0_rel12.rst``) got SIGNOFF PASS from
+the sign-off command for both revisions and failed three of the project's checks on both
+databases (spare reach, ``clk`` port skew, clock slew), so no folder was written from it.
+Run rel14 (``runs/a0_rel14.rst``), ``make signoff`` in a clean clone of commit d8b09da, will
+give the folders that replace these if it signs off.
+
+On the RTL of commit 0a0d024, A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared
 (run record ``runs/a0_rel11.rst``; ``make signoff`` in a clean clone of commit b5436e4,
 moved by content stamps to commit 0a0d024 before its ECO passes, last ECO stage and final
 stage ran, so that every stage ran on that commit's inputs). ``make signoff`` exits with
