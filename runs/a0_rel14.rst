@@ -11,3 +11,17 @@ Stages
 ------
 
 - Synthesis: 59,605 cells (``1_synth_stat.txt``), as in trial t1 and run rel12a.
+- Placement: 727 s global and 187 s detailed, at 8 threads.
+- Clock stage, 1,762 s at 8 threads: 1,722 spare cells locked before the first
+  legalisation; 4,638 hold buffers in func and none in shift; setup +0.3 ps at SS and hold
+  -0.0 ps at FF on placement estimates; the ``clk`` port groups at most 19.3 ps from the
+  mean at SS (``6_cts_port_skew.rpt``). Its last detailed placement mirrored 26,570
+  instances (DPL-0020), as the clean clone of 877a17b did, where rel13's mirrored 26,571
+  (``a0_rel13.rst``, README: stages repeat exactly on one machine).
+- ``make check-spares`` on a copy of its ``6_cts.odb``::
+
+    PASS spare-share: 222.3 um2 of spare cells in 9948.8 um2 of standard cells, 2.23% (floor 2%; 2.34% with the ties)
+    PASS spare-reach: farthest of 22952 points on a 1.0 um raster is 13.89 um from a complete group, at (263.2, 74.2); 0 points beyond 15 um
+
+  as trial t5's clock stage read; rel12b's own clock-stage database, without the lock, read
+  17.59 um.
