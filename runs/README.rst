@@ -462,11 +462,11 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel13.rst``
    * - rel14
      - 320
-     - ``make signoff`` in a clean clone of d8b09da, from synthesis; running (stages reached in its record)
-     - 
-     - 
-     - 
-     - 
+     - ``make signoff`` in a clean clone of d8b09da, from synthesis; global-route gate passed, detailed route running (stages reached in its record)
+     - +19.3 (global route)
+     - 0.0
+     - 0.0 (global route, func and shift)
+     - 0 at 0.25 (first route); 1 gcell after the balance; 8 after repair
      - 
      - 59,605 after synthesis
      - 

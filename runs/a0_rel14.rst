@@ -25,3 +25,14 @@ Stages
 
   as trial t5's clock stage read; rel12b's own clock-stage database, without the lock, read
   17.59 um.
+- Global-route stage, 4,863 s at 8 threads (rel13's took 2,527 s on its machine; this
+  machine's processors run at 2.0 GHz). Its clock balance and repair session repeated
+  rel13's at commit 877a17b line for line (``reports/rel14.txt``): before the balance setup
+  -52.1 ps at SS and hold -8.2 ps at FF; after it port registers at most 20.8 ps from the
+  mean, two tree nets over 55 ps, none over 60 ps; in the repair session, after a new route,
+  17.9 ps and three nets over 55 ps (``clknet_leaf_36_clk`` 58.7 ps,
+  ``clknet_5_6__leaf_clk_regs`` 57.2 ps, ``clknet_3_7_0_u_disp_ids.g_entry[1].u_gate.gclk``
+  57.1 ps); repair to setup +19.3 ps at SS and hold 0.0 ps at FF in both modes (shift setup
+  +578.7 ps); 8 gcells with overflow after the last repair route (written down, not gated);
+  A1 dry run above its floors (``a1_credit`` +524.5 / +92.1 ps, ``a1_dlp`` +249.2 /
+  +52.8 ps, setup at SS / hold at FF); gate PASS. The detailed route started at 02:13.
