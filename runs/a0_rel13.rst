@@ -178,7 +178,7 @@ Commit d8b09da adds a step to the last ECO stage (``swap_slow_clock_drivers`` in
 takes its SLVT twin, which has the same shapes, and the swap is taken back if the net's
 slew, setup, hold in either mode or the ``clk`` port registers' offset from the mean gets
 worse than before and than its floor (3 ps of setup, 6 ps of hold, 30 ps of offset). Run
-by hand on rel13's ``8_route.odb`` with pass 1's start extraction, it swapped
+alone, outside ``make``, on rel13's ``8_route.odb`` with pass 1's start extraction, it swapped
 ``delaybuf_30_clk``: 60.9 to 56.3 ps at SS, setup unchanged at -58.4 ps, hold -6.9 to
 -5.9 ps, port registers 21.5 to 21.0 ps from the mean, in 241 s. Other drivers measured on
 the same net: RVT 69.0 ps, BUFx12f 58.5 ps, BUFx16f 53.2 ps (another footprint, so it would
