@@ -462,14 +462,14 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel13.rst``
    * - rel14
      - 320
-     - ``make signoff`` in a clean clone of d8b09da, from synthesis; global-route gate passed, detailed route running (stages reached in its record)
+     - ``make signoff`` in a clean clone of d8b09da, from synthesis; global-route gate passed, detailed route to no marker in 31 rounds (12,262 s); ECO pass 1 running (stages reached in its record)
      - +19.3 (global route)
      - 0.0
      - 0.0 (global route, func and shift)
      - 0 at 0.25 (first route); 1 gcell after the balance; 8 after repair
-     - 
+     - 0 markers, 0 antenna (detailed route)
      - 59,605 after synthesis
-     - 
+     - 56% (detailed route)
      - ``a0_rel14.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
