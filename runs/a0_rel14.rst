@@ -37,7 +37,7 @@ Stages
   A1 dry run above its floors (``a1_credit`` +524.5 / +92.1 ps, ``a1_dlp`` +249.2 /
   +52.8 ps, setup at SS / hold at FF); gate PASS. The detailed route started at 02:13.
 - Detailed route, 12,262 s at 10 threads (02:13 to 05:37; rel13's took about 1 h 29 min):
-  31 rounds to no marker (markers after each round:  54785, 17093, 14242, 1654, 687, 481, 246, 128, 62, 55, 40, 25, 16, 14, 14, 14, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0),
+  31 rounds to no marker (markers after each round: 54785, 17093, 14242, 1654, 687, 481, 246, 128, 62, 55, 40, 25, 16, 14, 14, 14, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0),
   no antenna violation (ANT-0001, ANT-0002), an empty 8_route_drc.rpt. ECO pass 1
   started at 05:37.
 

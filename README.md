@@ -37,7 +37,10 @@ passed the global-route gate at commit 877a17b (setup +19.3 ps at SS, hold 0.0 p
 `clk` port registers at most 17.9 ps from the mean, no clock net over 60 ps) and routed with
 no violation, and was lost with its machine in ECO pass 1. Run rel14 (`runs/a0_rel14.rst`),
 `make signoff` in a clean clone of commit d8b09da, is the deciding run; its record gives the
-stages that it has finished.
+stages that it has finished. Up to its detailed route it repeats rel13: global-route gate
+passed with the same figures, spare reach 13.89 um on its clock-tree database, and a
+detailed route with no marker and no antenna violation. Its ECO passes and everything after
+them have not run yet.
 
 The table gives the figures of run rel11b at commit 0a0d024 (`runs/a0_rel11.rst`), the last
 signed-off layout, on the RTL with the three faults: SIGNOFF PASS for `bizerte_vjr` (28
