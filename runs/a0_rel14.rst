@@ -41,5 +41,10 @@ Stages
   no antenna violation (ANT-0001, ANT-0002), an empty 8_route_drc.rpt. ECO pass 1
   started at 05:37.
 
+``runs/layout_rel14_route_cells.png`` shows the cells of a copy of rel14's ``8_route.odb`` by
+unit, with the macros named, drawn by ``flow/lib/cell_boxes.tcl`` and ``flow/lib/picture.py``
+(the commands of ``make bvjr-picture``, run outside ``make`` on that copy); it is a routed
+database before the ECO passes, not a signed-off layout.
+
 This record ends here for the session in which the run started: that session's end stops the
 run. The stages after the detailed route are recorded when they run.
