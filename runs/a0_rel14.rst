@@ -38,8 +38,10 @@ Stages
   +52.8 ps, setup at SS / hold at FF); gate PASS. The detailed route started at 02:13.
 - Detailed route, 12,262 s at 10 threads (02:13 to 05:37; rel13's took about 1 h 29 min):
   31 rounds to no marker (markers after each round: 54785, 17093, 14242, 1654, 687, 481, 246, 128, 62, 55, 40, 25, 16, 14, 14, 14, 2, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 0),
-  no antenna violation (ANT-0001, ANT-0002), an empty 8_route_drc.rpt. ECO pass 1
-  started at 05:37.
+  no antenna violation (ANT-0001, ANT-0002), an empty ``8_route_drc.rpt``. ECO pass 1
+  started at 05:37 and read at its start, as rel13's did::
+
+    pass 1 start: setup -58.4 ps at SS, hold -6.9 ps (func) and -6.9 ps (shift) at FF, 64 nets over the slew targets, 13 far clock sinks, 0 markers
 
 ``runs/layout_rel14_route_cells.png`` shows the cells of a copy of rel14's ``8_route.odb`` by
 unit, with the macros named, drawn by ``flow/lib/cell_boxes.tcl`` and ``flow/lib/picture.py``
