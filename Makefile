@@ -77,16 +77,25 @@ A1_THREAD_VARS = ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREAD
 
 # A stage gate stops a trial; in this run each stage goes on and the gate's misses are
 # reported at the end, and fail the target.
-# The steps run one after another: sub-makes that check the same stamps must not run at once.
+# Sub-makes that check the same stamps must not run at once (flow/lib/stamp.sh writes one
+# STAMP.new a stage), so the builds of A1 and its sign-off command's make run one after
+# another. Beside them run what builds nothing and touches no stamp: A0's sign-off command
+# (it reads A0's final files and writes its own folder and the runs table) and the project's
+# checks (phony targets on a named database, each in a folder of its own). A0's command and
+# checks run beside A1's build, and A1's checks beside A1's sign-off command; the thread counts
+# keep each pair within the machine's cores (A0 5 and 2 beside A1's route on 8), and each
+# log is printed when its part ends. A1's sign-off command follows A0's, since both write the
+# runs table.
+A0_SIGNOFF_THREADS ?= 5
+A0_CHECKS = $(MAKE) -k checks CHECK_ODB=$(FINAL_ODB) CHECK_WORK=build/checks/final \
+  CHECK_SPEF="$(foreach corner,ss tt ff,$(corner)=$(BVJR)/9_final.spef)"
 signoff: export BVJR_GATES = report
 signoff: bvjr-final
 	failed=""; \
-	signoff run $(CONFIG) --out build/signoff/bizerte_vjr -j $(SIGNOFF_THREADS) --record || failed="$$failed a0-signoff"; \
-	$(MAKE) -k checks CHECK_ODB=$(FINAL_ODB) CHECK_WORK=build/checks/final \
-	  CHECK_SPEF="$(foreach corner,ss tt ff,$(corner)=$(BVJR)/9_final.spef)" || failed="$$failed a0-checks"; \
-	if ! grep -qx PASS $(BVJR)/7_grt_gate.txt; then \
-	  echo "global-route gate:"; cat $(BVJR)/7_grt_gate.txt; failed="$$failed a0-grt-gate"; \
-	fi; \
+	mkdir -p build/signoff build/checks; \
+	signoff run $(CONFIG) --out build/signoff/bizerte_vjr -j $(A0_SIGNOFF_THREADS) --record \
+	  > build/signoff/bizerte_vjr.log 2>&1 & a0_signoff=$$!; \
+	$(A0_CHECKS) > build/checks/final.log 2>&1 & a0_checks=$$!; \
 	a1_built=no; \
 	if [ ! -f $(FINAL_ODB) ]; then \
 	  echo "FAIL a1-build: no A0 final database $(FINAL_ODB) to make A1 from"; \
@@ -95,9 +104,18 @@ signoff: bvjr-final
 	else \
 	  echo "FAIL a1-build: A1's RTL, ECO or GDS could not be made"; \
 	fi; \
+	wait $$a0_signoff || failed="$$failed a0-signoff"; \
+	echo "A0 sign-off command (build/signoff/bizerte_vjr.log):"; cat build/signoff/bizerte_vjr.log; \
+	wait $$a0_checks || failed="$$failed a0-checks"; \
+	echo "A0 checks (build/checks/final.log):"; cat build/checks/final.log; \
+	if ! grep -qx PASS $(BVJR)/7_grt_gate.txt; then \
+	  echo "global-route gate:"; cat $(BVJR)/7_grt_gate.txt; failed="$$failed a0-grt-gate"; \
+	fi; \
 	if [ $$a1_built = yes ]; then \
+	  $(MAKE) -k checks $(A1_CHECK_VARS) > build/checks/final_a1.log 2>&1 & a1_checks=$$!; \
 	  $(MAKE) a1-signoff $(A1_THREAD_VARS) || failed="$$failed a1-signoff"; \
-	  $(MAKE) -k checks $(A1_CHECK_VARS) || failed="$$failed a1-own-checks"; \
+	  wait $$a1_checks || failed="$$failed a1-own-checks"; \
+	  echo "A1 checks (build/checks/final_a1.log):"; cat build/checks/final_a1.log; \
 	  $(MAKE) -k a1-checks $(A1_THREAD_VARS) || failed="$$failed a1-checks"; \
 	else \
 	  for part in a1-signoff a1-own-checks a1-checks; do echo "FAIL $$part: not run, A1 was not built"; done; \
