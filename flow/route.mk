@@ -47,7 +47,7 @@ $(BVJR)/8_route.odb: $(BVJR)/8_route.inputs
 
 # ECO passes on extracted parasitics: pass 1 repairs broadly, passes 2 and 3 mend what the
 # pass before left (flow/bizerte_vjr/eco.tcl)
-ECO_COMMON := flow/bizerte_vjr/eco.tcl flow/lib/eco.tcl flow/lib/eco_hold_buffers.tcl flow/lib/eco_off_access.py constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc \
+ECO_COMMON := flow/bizerte_vjr/eco.tcl flow/lib/eco.tcl flow/lib/eco_steps.tcl flow/lib/eco_hold_buffers.tcl flow/lib/eco_off_access.py constraints/bizerte_vjr_func.sdc constraints/bizerte_vjr_shift.sdc \
   $(BVJR_COMMON)
 
 $(BVJR)/8_eco_1.inputs: $(BVJR)/8_route.odb FORCE
@@ -65,7 +65,7 @@ $(BVJR)/8_eco_%.odb: $(BVJR)/8_eco_%.inputs
 # What the passes left: setup by Vt swaps, nets over the slew limit by repeater chains, and the
 # route of those nets and of the nets in pass 3's markers (flow/bizerte_vjr/eco_last.tcl)
 $(BVJR)/8_eco_last.inputs: $(BVJR)/8_eco_3.odb FORCE
-	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_drc.rpt $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl \
+	@$(STAMP) $@ $(BVJR)/8_eco_3.odb $(BVJR)/8_eco_3_drc.rpt $(BVJR)/8_eco_3_after.spef flow/bizerte_vjr/eco_last.tcl flow/lib/eco.tcl flow/lib/eco_steps.tcl \
 	  flow/lib/eco_vt.tcl flow/lib/eco_repeaters.tcl flow/lib/eco_off_access.py flow/lib/port_groups.tcl constraints/bizerte_vjr_func.sdc \
 	  constraints/bizerte_vjr_shift.sdc $(BVJR_COMMON)
 

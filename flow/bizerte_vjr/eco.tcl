@@ -15,21 +15,30 @@ if {![string is integer -strict $pass] || $pass < 1} { error "BVJR_ECO_PASS is '
 # Extraction rewrites the wires that it measures, so no session that extracts saves its
 # database, and on run pass1's database the router's first round passed 13.8 GB beside the
 # repair's timing data.
+# A stage stopped part way goes on from the last unit of steps that it finished
+# (flow/lib/eco_steps.tcl).
 set prefix $build_dir/8_eco_$pass
 if {![info exists ::env(BVJR_ECO_STEP)]} {
-  foreach step {extract edit access route report} {
-    # Wires that end on a pin away from its access points go before the route
-    # (flow/lib/eco_off_access.py): in trial s2 each one stopped the route with DRT-1231.
-    if {$step eq "access"} {
-      if {![file exists ${prefix}_unchanged]} {
-        exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
-          openroad -python -no_init -exit flow/lib/eco_off_access.py >@ stdout 2>@ stderr
-      }
-      continue
-    }
-    exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit [info script] \
-      >@ stdout 2>@ stderr
+  source flow/lib/eco_steps.tcl
+  proc eco_step {step} {
+    eco_unit_exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/bizerte_vjr/eco.tcl
   }
+  # Wires that end on a pin away from its access points go before the route
+  # (flow/lib/eco_off_access.py): in trial s2 each one stopped the route with DRT-1231. That
+  # step rewrites the edit database, so it shares the edit's unit.
+  proc eco_edit_unit {} {
+    global prefix
+    eco_step edit
+    if {![file exists ${prefix}_unchanged]} {
+      eco_unit_exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
+        openroad -python -no_init -exit flow/lib/eco_off_access.py
+    }
+  }
+  run_eco_units $prefix $build_dir/8_eco_$pass.inputs [list \
+    [list extract [list ${prefix}_before.spef] {eco_step extract}] \
+    [list edit [list ${prefix}_edit.odb] eco_edit_unit] \
+    [list route [list ${prefix}.odb ${prefix}_drc.rpt] {eco_step route}] \
+    [list report [list ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] {eco_step report}]]
   exit
 }
 source flow/lib/openroad.tcl
