@@ -20,25 +20,12 @@ if {![string is integer -strict $pass] || $pass < 1} { error "BVJR_ECO_PASS is '
 set prefix $build_dir/8_eco_$pass
 if {![info exists ::env(BVJR_ECO_STEP)]} {
   source flow/lib/eco_steps.tcl
-  proc eco_step {step} {
-    eco_unit_exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/bizerte_vjr/eco.tcl
-  }
-  # Wires that end on a pin away from its access points go before the route
-  # (flow/lib/eco_off_access.py): in trial s2 each one stopped the route with DRT-1231. That
-  # step rewrites the edit database, so it shares the edit's unit.
-  proc eco_edit_unit {} {
-    global prefix
-    eco_step edit
-    if {![file exists ${prefix}_unchanged]} {
-      eco_unit_exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
-        openroad -python -no_init -exit flow/lib/eco_off_access.py
-    }
-  }
+  set script [info script]
   run_eco_units $prefix $build_dir/8_eco_$pass.inputs [list \
-    [list extract [list ${prefix}_before.spef] {eco_step extract}] \
-    [list edit [list ${prefix}_edit.odb] eco_edit_unit] \
-    [list route [list ${prefix}.odb ${prefix}_drc.rpt] {eco_step route}] \
-    [list report [list ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] {eco_step report}]]
+    [list extract [list ${prefix}_before.spef] [list eco_step $script extract]] \
+    [list edit [list ${prefix}_edit.odb] [list eco_edit_unit $script $prefix]] \
+    [list route [list ${prefix}.odb ${prefix}_drc.rpt] [list eco_step $script route]] \
+    [list report [list ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] [list eco_step $script report]]]
   exit
 }
 source flow/lib/openroad.tcl

@@ -11,23 +11,15 @@
 source flow/bizerte_vjr/setup.tcl
 set prefix $build_dir/8_eco_last
 # A stage stopped part way goes on from the last unit of steps that it finished
-# (flow/lib/eco_steps.tcl); the off-access step rewrites the edit database, so it shares the
-# edit's unit.
+# (flow/lib/eco_steps.tcl). This stage always edits, so the off-access step always follows.
 if {![info exists ::env(BVJR_ECO_STEP)]} {
   source flow/lib/eco_steps.tcl
-  proc eco_step {step} {
-    eco_unit_exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit flow/bizerte_vjr/eco_last.tcl
-  }
-  proc eco_edit_unit {} {
-    global prefix
-    eco_step edit
-    eco_unit_exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
-      openroad -python -no_init -exit flow/lib/eco_off_access.py
-  }
+  set script [info script]
+  file delete ${prefix}_unchanged
   run_eco_units $prefix $build_dir/8_eco_last.inputs [list \
-    [list edit [list ${prefix}_edit.odb] eco_edit_unit] \
-    [list route [list ${prefix}_route.odb ${prefix}_drc.rpt] {eco_step route}] \
-    [list report [list ${prefix}.odb ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] {eco_step report}]]
+    [list edit [list ${prefix}_edit.odb] [list eco_edit_unit $script $prefix]] \
+    [list route [list ${prefix}_route.odb ${prefix}_drc.rpt] [list eco_step $script route]] \
+    [list report [list ${prefix}.odb ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] [list eco_step $script report]]]
   exit
 }
 source flow/lib/openroad.tcl

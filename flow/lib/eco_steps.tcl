@@ -25,6 +25,22 @@ proc eco_unit_exec {args} {
   exec {*}$args |& tee -a $::eco_unit_log >@ stdout 2>@ stderr
 }
 
+# A step of the stage script SCRIPT, in an OpenROAD session of its own
+proc eco_step {script step} {
+  eco_unit_exec env BVJR_ECO_STEP=$step openroad -no_init -threads $::env(FLOW_THREADS) -exit $script
+}
+
+# The edit step, then the one that takes away wires ending on a pin away from its access points
+# (flow/lib/eco_off_access.py; in trial s2 each one stopped the route with DRT-1231), unless the
+# edit found nothing to mend. That step rewrites the edit database, so the two form one unit.
+proc eco_edit_unit {script prefix} {
+  eco_step $script edit
+  if {![file exists ${prefix}_unchanged]} {
+    eco_unit_exec env BVJR_ACCESS_ODB=${prefix}_edit.odb BVJR_ACCESS_REPORT=${prefix}_off_access.rpt \
+      openroad -python -no_init -exit flow/lib/eco_off_access.py
+  }
+}
+
 # units: a list of {name outputs script}. A script runs at the global level and runs its
 # steps with eco_unit_exec. Marks and logs are PREFIX_NAME.done and PREFIX_NAME.log.
 proc run_eco_units {prefix stamp_file units} {
