@@ -49,8 +49,8 @@ the old one, and so these folders' shift views, left untimed.
 Of the present RTL, run rel12b (commit 64b20b5, ``runs/a0_rel12.rst``) got SIGNOFF PASS from
 the sign-off command for both revisions and failed three of the project's checks on both
 databases (spare reach, ``clk`` port skew, clock slew), so no folder was written from it.
-Run rel14 (``runs/a0_rel14.rst``), ``make signoff`` in a clean clone of commit d8b09da, will
-give the folders that replace these if it signs off.
+Run rel15 (``runs/a0_rel15.rst``), ``make signoff`` in a clean clone of the present flow,
+will give the folders that replace these if it signs off.
 
 On the RTL of commit 0a0d024, A0 is signed off: run rel11b gives SIGNOFF PASS for ``bizerte_vjr`` with the lock compared
 (run record ``runs/a0_rel11.rst``; ``make signoff`` in a clean clone of commit b5436e4,

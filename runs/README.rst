@@ -462,7 +462,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel13.rst``
    * - rel14
      - 320
-     - ``make signoff`` in a clean clone of d8b09da, from synthesis; global-route gate passed, detailed route to no marker in 31 rounds (12,262 s); ECO pass 1 running (stages reached in its record)
+     - ``make signoff`` in a clean clone of d8b09da, from synthesis; global-route gate passed, detailed route to no marker in 31 rounds (12,262 s); lost with its machine in ECO pass 1
      - +19.3 (global route)
      - 0.0
      - 0.0 (global route, func and shift)
@@ -471,6 +471,17 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - 59,605 after synthesis
      - 56% (detailed route)
      - ``a0_rel14.rst``
+   * - rel15
+     - 320
+     - ``make signoff`` in a clean clone of 4dad2d3 (the flow of d8b09da), from synthesis, detailed route onward at 14 threads; moved to 77cb284 and f77353e during placement (ECO stages resume by unit; A0's sign-off beside A1's build); stages reached in its record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``a0_rel15.rst``
 
 Slack is on placement or global-route parasitics except in runs pass1, pass5, pass5c and pass5f,
 whose figures come from sign-off on extracted parasitics, and runs rel11a, rel11b and s3, whose

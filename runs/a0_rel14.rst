@@ -48,5 +48,7 @@ unit, with the macros named, drawn by ``flow/lib/cell_boxes.tcl`` and ``flow/lib
 (the commands of ``make bvjr-picture``, run outside ``make`` on that copy); it is a routed
 database before the ECO passes, not a signed-off layout.
 
-This record ends here for the session in which the run started: that session's end stops the
-run. The stages after the detailed route are recorded when they run.
+The end of that session stopped the run in ECO pass 1, and the machine was replaced before
+the next session: the clone, its build folder and the copy of ``8_route.odb`` were lost. No
+ECO pass, last ECO stage, final stage, A1 build or sign-off of rel14 ran to its end. Run
+rel15 (``a0_rel15.rst``) starts the flow again in a clean clone.

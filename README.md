@@ -32,15 +32,16 @@ before it legalises (commit 83b0977); the global-route stage balances the clock 
 own routes before repair and repairs in a session of its own (9100712, 877a17b); the ECO
 passes leave drivers of clock buffers at their size (9100712); and the last ECO stage gives a
 clock driver whose net is over 55 ps at SS its SLVT twin where that makes nothing worse
-(d8b09da). No final database of this flow exists yet. Run rel13 (`runs/a0_rel13.rst`)
-passed the global-route gate at commit 877a17b (setup +19.3 ps at SS, hold 0.0 ps at FF,
-`clk` port registers at most 17.9 ps from the mean, no clock net over 60 ps) and routed with
-no violation, and was lost with its machine in ECO pass 1. Run rel14 (`runs/a0_rel14.rst`),
-`make signoff` in a clean clone of commit d8b09da, is the deciding run; its record gives the
-stages that it has finished. Up to its detailed route it repeats rel13: global-route gate
-passed with the same figures, spare reach 13.89 um on its clock-tree database, and a
-detailed route with no marker and no antenna violation. Its ECO passes and everything after
-them have not run yet.
+(d8b09da). No final database of this flow exists yet. Runs rel13 (`runs/a0_rel13.rst`, commit
+877a17b) and rel14 (`runs/a0_rel14.rst`, a clean clone of d8b09da) both passed the
+global-route gate with the same figures (setup +19.3 ps at SS, hold 0.0 ps at FF, `clk` port
+registers at most 17.9 ps from the mean, no clock net over 60 ps), rel14 with spare reach
+13.89 um on its clock-tree database, and both routed with no violation and no antenna
+violation; each was lost with its machine in ECO pass 1. Run rel15 (`runs/a0_rel15.rst`),
+`make signoff` in a clean clone started again from synthesis, is the deciding run; its
+record gives the stages that it has finished. The ECO stages now go on from the last unit of
+steps that they finished when a run is stopped part way (`flow/lib/eco_steps.tcl`), and A0's
+sign-off command and checks run beside A1's build.
 
 The table gives the figures of run rel11b at commit 0a0d024 (`runs/a0_rel11.rst`), the last
 signed-off layout, on the RTL with the three faults: SIGNOFF PASS for `bizerte_vjr` (28
@@ -142,7 +143,11 @@ mean clock arrival, as sign-off reads them.
 The dispatch ready ports' own nets are kept from repair (a hold buffer there cost the dlp
 ready paths 62.6 ps in run r10). Every route closes the register files' M4 pin gaps, and
 before each ECO route the nets whose wires end on a pin away from its access points lose
-their wires, since such a wire stopped the router with DRT-1231 (trial s2).
+their wires, since such a wire stopped the router with DRT-1231 (trial s2). Each step of an
+ECO stage is an OpenROAD session of its own, and a stage stopped part way goes on from the
+last unit of steps that it finished on the same inputs (`flow/lib/eco_steps.tcl`).
+`make signoff` runs A0's sign-off command and checks beside A1's build, and A1's checks
+beside A1's sign-off command; the sub-makes that read stage stamps run one after another.
 
 ## Layout of the repository
 
