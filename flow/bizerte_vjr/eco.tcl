@@ -24,8 +24,9 @@ if {![info exists ::env(BVJR_ECO_STEP)]} {
   run_eco_units $prefix $build_dir/8_eco_$pass.inputs [list \
     [list extract [list ${prefix}_before.spef] [list eco_step $script extract]] \
     [list edit [list ${prefix}_edit.odb] [list eco_edit_unit $script $prefix]] \
-    [list route [list ${prefix}.odb ${prefix}_drc.rpt] [list eco_step $script route]] \
-    [list report [list ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] [list eco_step $script report]]]
+    [list route [list ${prefix}_route.odb ${prefix}_drc.rpt] [list eco_step $script route]] \
+    [list report [list ${prefix}.odb ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] \
+      "[list eco_step $script report]; [list eco_publish ${prefix}_route.odb ${prefix}.odb]"]]
   exit
 }
 source flow/lib/openroad.tcl
@@ -94,7 +95,7 @@ if {$step eq "route"} {
   open_stage ${prefix}_edit.odb
   if {[file exists ${prefix}_unchanged]} {
     file copy -force $start_markers ${prefix}_drc.rpt
-    save_stage ${prefix}.odb
+    save_stage ${prefix}_route.odb
     exit
   }
   set closed [close_macro_pin_gaps $pin_gap_masters $pin_gap_layer $pin_gap_reach $pin_gap_stub $pin_gap_max]
@@ -102,12 +103,12 @@ if {$step eq "route"} {
   set counts [route_eco_rounds ${prefix}_drc.rpt $end_round]
   set opened [remove_obstructions]
   puts "pass $pass: $routed nets routed with $closed macro pin gaps closed ($opened opened again), markers after each round: $counts"
-  save_stage ${prefix}.odb
+  save_stage ${prefix}_route.odb
   exit
 }
 
 if {$step eq "report"} {
-  open_stage ${prefix}.odb
+  open_stage ${prefix}_route.odb
   if {[file exists ${prefix}_unchanged]} {
     file copy -force ${prefix}_before.spef ${prefix}_after.spef
   } else {

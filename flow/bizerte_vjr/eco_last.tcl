@@ -19,7 +19,8 @@ if {![info exists ::env(BVJR_ECO_STEP)]} {
   run_eco_units $prefix $build_dir/8_eco_last.inputs [list \
     [list edit [list ${prefix}_edit.odb] [list eco_edit_unit $script $prefix]] \
     [list route [list ${prefix}_route.odb ${prefix}_drc.rpt] [list eco_step $script route]] \
-    [list report [list ${prefix}.odb ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] [list eco_step $script report]]]
+    [list report [list ${prefix}.odb ${prefix}_after.spef ${prefix}_timing.rpt ${prefix}_slew.rpt] \
+      "[list eco_step $script report]; [list eco_publish ${prefix}_route.odb ${prefix}.odb]"]]
   exit
 }
 source flow/lib/openroad.tcl
@@ -76,7 +77,6 @@ if {$step eq "report"} {
   read_sdc $func_sdc
   report_stage_timing ${prefix}_timing.rpt
   report_slews ${prefix}_slew.rpt $clock_slew_target $signal_slew_target
-  file copy -force ${prefix}_route.odb ${prefix}.odb
   exit
 }
 

@@ -41,6 +41,16 @@ proc eco_edit_unit {script prefix} {
   }
 }
 
+# The stage's database, the target that make judges the stage by, appears only once the
+# stage has ended: a copy of the route's database under a temporary name, then renamed. A stop
+# in the last unit, after the route, so leaves no database that make takes for the stage's
+# and no extraction half written beside it.
+proc eco_publish {from to} {
+  file copy -force $from $to.tmp
+  file rename -force $to.tmp $to
+  puts "saved $to"
+}
+
 # units: a list of {name outputs script}. A script runs at the global level and runs its
 # steps with eco_unit_exec. Marks and logs are PREFIX_NAME.done and PREFIX_NAME.log.
 proc run_eco_units {prefix stamp_file units} {
