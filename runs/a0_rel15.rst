@@ -19,11 +19,21 @@ Commits of the run
   and runs A0's sign-off command and checks beside A1's build (``Makefile``, target
   ``signoff``). No input of synthesis, floorplan, power grid or global placement changed, so
   the make that followed began again at the detailed placement and kept their databases.
-- Moved by a fast-forward to f77353e during its detailed placement: that commit only moves
-  the two step procedures of the ECO stages into ``flow/lib/eco_steps.tcl`` and reads no
-  file of a stage before them.
+- Moved by fast-forwards during its detailed placement to f77353e, which only moves the two
+  step procedures of the ECO stages into ``flow/lib/eco_steps.tcl``, and to 87853be, after
+  which an ECO stage's database appears only when its last unit has ended. Neither touches a
+  file that a stage before the ECO passes reads.
 
 Stages
 ------
 
 - Synthesis 100 s, floorplan 35 s, power grid 26 s, global placement 745 s, at 8 threads.
+- Detailed placement 256 s at 8 threads.
+- Clock stage, 2,267 s at 8 threads (a CI run of the repository shared the machine for its
+  first 25 minutes): 1,722 spare cells locked; its last detailed placement mirrored 26,570
+  instances (DPL-0020); the ``clk`` port groups at most 19.3 ps from the mean at SS
+  (``6_cts_port_skew.rpt``), as rel14's.
+- ``make check-spares`` on a copy of its ``6_cts.odb``::
+
+    PASS spare-share: 222.3 um2 of spare cells in 9948.8 um2 of standard cells, 2.23% (floor 2%; 2.34% with the ties)
+    PASS spare-reach: farthest of 22952 points on a 1.0 um raster is 13.89 um from a complete group, at (263.2, 74.2); 0 points beyond 15 um
