@@ -37,3 +37,13 @@ Stages
 
     PASS spare-share: 222.3 um2 of spare cells in 9948.8 um2 of standard cells, 2.23% (floor 2%; 2.34% with the ties)
     PASS spare-reach: farthest of 22952 points on a 1.0 um raster is 13.89 um from a complete group, at (263.2, 74.2); 0 points beyond 15 um
+- Global-route stage, 5,455 s at 8 threads (rel14's took 4,863 s on the same kind of
+  machine). Its clock balance and repair session printed rel14's lines: port registers at
+  most 20.8 ps from the mean after the balance, and in the repair session, after a new route,
+  17.9 ps with three tree nets over 55 ps (``clknet_leaf_36_clk`` 58.7 ps,
+  ``clknet_5_6__leaf_clk_regs`` 57.2 ps, ``clknet_3_7_0_u_disp_ids.g_entry[1].u_gate.gclk``
+  57.1 ps) and none over 60 ps; repair to setup +19.3 ps at SS and hold 0.0 ps at FF in both
+  modes (shift setup +578.7 ps); 8 gcells with overflow after the last repair route (written
+  down, not gated); A1 dry run above its floors (``a1_credit`` +524.5 / +92.1 ps,
+  ``a1_dlp`` +249.2 / +52.8 ps, setup at SS / hold at FF); gate PASS
+  (``7_grt_gate.txt``). The detailed route started at 22:07 on 14 threads.
