@@ -473,7 +473,7 @@ Area is standard cells only; utilization counts cells, taps and macros over the 
      - ``a0_rel14.rst``
    * - rel15
      - 320
-     - ``make signoff`` in a clean clone of 4dad2d3 (the flow of d8b09da), from synthesis, detailed route onward at 14 threads; moved to 77cb284 and f77353e during placement (ECO stages resume by unit; A0's sign-off beside A1's build); stages reached in its record
+     - ``make signoff`` in a clean clone of 4dad2d3 (the flow of d8b09da), from synthesis, detailed route onward at 14 threads; moved to 77cb284 and f77353e during placement (ECO stages resume by unit; A0's sign-off beside A1's build); stages reached in its record (detailed route in round 25 with 1 marker at the end of its first session)
      - 
      - 
      - 

@@ -47,3 +47,12 @@ Stages
   down, not gated); A1 dry run above its floors (``a1_credit`` +524.5 / +92.1 ps,
   ``a1_dlp`` +249.2 / +52.8 ps, setup at SS / hold at FF); gate PASS
   (``7_grt_gate.txt``). The detailed route started at 22:07 on 14 threads.
+- Detailed route, on 14 threads from 22:07: at 01:18 on 2026-12-31 it was in its 25th round
+  with one marker, and the markers after each round so far (54785, 17093, 14242, 1654, 687,
+  481, 246, 128, 62, 55, 40, 25, 16, 14, 14, 14, 2, 2, 2, 2, 2, 1, 1, 1, 1) equal rel14's at
+  10 threads round for round.
+
+This record ends here for the session in which the run started: that session's end stops the
+run. If its machine and build folder are kept, ``make signoff`` in the same clone goes on
+from the last stage saved, and an ECO stage from the last unit of steps that it finished;
+the stages after the detailed route are recorded when they run.

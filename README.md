@@ -111,8 +111,9 @@ Weaknesses known and not mended:
 - Finding F4: the balancing of run clock-3, ported as run clock-7, was measured and not
   taken (design review record).
 
-CI (`.ci/run`) passed on commit e16065c (the flow of d8b09da, run rel14's) from a clean clone
-with an empty HOME in 23 minutes, beside run rel14's placement and clock stage. CI runs the flow through placement, not the stages after it. The own-check cases
+CI (`.ci/run`) passed on commit 572e626 from a clean clone with an empty HOME in 27 minutes,
+beside run rel15's clock stage; the commits after it change the ECO stages and records, which
+CI does not run. CI runs the flow through placement, not the stages after it. The own-check cases
 (`make check-cases-own`, not in CI) were run on trial t1's placed database at commit 488d880:
 18 of 23 bad inputs refused, and the other 5, the A1 GDS cases, reported that no final GDS
 and DEF was there.
