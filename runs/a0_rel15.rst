@@ -52,6 +52,11 @@ Stages
   481, 246, 128, 62, 55, 40, 25, 16, 14, 14, 14, 2, 2, 2, 2, 2, 1, 1, 1, 1) equal rel14's at
   10 threads round for round.
 
+``runs/layout_rel15_grt_cells.png`` shows the cells of a copy of rel15's ``7_grt.odb`` by
+unit, with the macros named, drawn by ``flow/lib/cell_boxes.tcl`` and ``flow/lib/picture.py``
+(the commands of ``make bvjr-picture``, run outside ``make`` on that copy); it is a globally
+routed database, not a signed-off layout. Report excerpts are in ``reports/rel15.txt``.
+
 This record ends here for the session in which the run started: that session's end stops the
 run. If its machine and build folder are kept, ``make signoff`` in the same clone goes on
 from the last stage saved, and an ECO stage from the last unit of steps that it finished;
